@@ -130,8 +130,13 @@ ci: model-check signoff-function ci-flow signoff-early
 
 # Everything from the RTL to the GDS, the whole sign-off run with its record,
 # and the project's own checks. It takes hours; its failures are the next work.
-signoff: gds scan-flush scan-flush-fault reset-x reset-x-fault
-	signoff run $(SIGNOFF_CONFIG) --record
+# The own checks and the hand-off views follow the sign-off run, so that a
+# miss in one does not hide the others.
+OWN_CHECKS := check-power-sources scan-flush scan-flush-fault reset-x reset-x-fault \
+  check-floorplan-placed check-floorplan-fault check-floorplan-utilization-fault own-checks own-checks-fault
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
+	  $(MAKE) -k $(OWN_CHECKS) views || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -145,7 +150,9 @@ $(STAMPS)/grt.md5: $(FLOW)/6_cts.odb FORCE
 	@$(call stamp,flow/global_route.tcl $(COMMON) $(SDC_FUNC) $<)
 $(STAMPS)/route.md5: $(FLOW)/7_grt.odb FORCE
 	@$(call stamp,flow/detail_route.tcl $(COMMON) $(SDC_FUNC) $<)
-$(STAMPS)/final.md5: $(FLOW)/8_route.odb FORCE
+$(STAMPS)/eco.md5: $(FLOW)/8_route.odb FORCE
+	@$(call stamp,flow/eco.tcl $(COMMON) $(SDC_FUNC) $<)
+$(STAMPS)/final.md5: $(FLOW)/8_eco.odb FORCE
 	@$(call stamp,flow/finish.tcl flow/stream.py $(COMMON) $<)
 
 $(FLOW)/6_cts.odb: $(STAMPS)/cts.md5
@@ -159,16 +166,21 @@ $(FLOW)/7_grt.odb: $(STAMPS)/grt.md5
 $(FLOW)/8_route.odb: $(STAMPS)/route.md5
 	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/8_route.log 2>&1 || { tail -n 20 $(LOGS)/8_route.log; exit 1; }
 
+$(FLOW)/8_eco.odb: $(STAMPS)/eco.md5
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/8_eco.log 2>&1 || { tail -n 20 $(LOGS)/8_eco.log; exit 1; }
+	@cat $(FLOW)/reports/eco.txt
+
 $(FLOW)/6_final.gds: $(STAMPS)/final.md5
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/9_final.log 2>&1 || { tail -n 20 $(LOGS)/9_final.log; exit 1; }
 
-.PHONY: cts route gds
+.PHONY: cts route eco gds
 cts: $(FLOW)/6_cts.odb
 route: $(FLOW)/8_route.odb
+eco: $(FLOW)/8_eco.odb
 gds: $(FLOW)/6_final.gds
 
 # scan flush and reset X checks
-SCAN_FLUSH_DB ?= $(FLOW)/5_dpl.odb
+SCAN_FLUSH_DB ?= $(FLOW)/6_final.odb
 .PHONY: scan-flush scan-flush-fault reset-x reset-x-fault
 
 scan-flush: $(SCAN_FLUSH_DB)
@@ -207,3 +219,73 @@ reset-x-fault:
 	else \
 	  tail -n 20 build/reset_x/fault.log; echo "reset X check failed, but not on pkt_axis_tready"; exit 1; \
 	fi
+
+# feed points of the static drop analysis
+.PHONY: power-sources check-power-sources
+power-sources: $(FLOW)/3_pdn.odb
+	$(OPENROAD) flow/power_sources.tcl
+
+# The committed feed points must match the grid that the flow builds.
+check-power-sources: $(FLOW)/3_pdn.odb
+	@mkdir -p build/power_sources
+	SOURCES_OUT=build/power_sources/power_sources.toml $(OPENROAD) flow/power_sources.tcl > build/power_sources/log 2>&1 || { tail -n 20 build/power_sources/log; exit 1; }
+	@diff signoff/power_sources.toml build/power_sources/power_sources.toml > /dev/null || { echo "signoff/power_sources.toml differs from the grid: run make power-sources"; exit 1; }
+	@echo "signoff/power_sources.toml matches the grid"
+
+# The floorplan check must reject a copy of the floorplan with 2,000 extra
+# scan flops, which takes utilization past 48%.
+.PHONY: check-floorplan-utilization-fault
+check-floorplan-utilization-fault: $(FLOW)/5_dpl.odb $(FLOW)/2_floorplan.odb
+	@mkdir -p $(FLOW)/fault
+	@printf '%s\n' 'read_db $(FLOW)/2_floorplan.odb' \
+	  'set block [ord::get_db_block]; set master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]' \
+	  'for {set i 0} {$$i < 2000} {incr i} { odb::dbInst_create $$block $$master extra_flop_$$i }' \
+	  'write_db $(FLOW)/fault/crowded.odb' > $(FLOW)/fault/crowd.tcl
+	$(OPENROAD) $(FLOW)/fault/crowd.tcl > $(LOGS)/fault_crowd.log 2>&1
+	@if CHECK_DB=$(FLOW)/5_dpl.odb FLOORPLAN_DB=$(FLOW)/fault/crowded.odb $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_crowded.log 2>&1; then \
+	  echo "check_floorplan passed a crowded floorplan"; exit 1; \
+	fi
+	@if grep -q '^FAIL  utilization' $(LOGS)/check_floorplan_crowded.log; then \
+	  grep '^FAIL' $(LOGS)/check_floorplan_crowded.log; echo "check_floorplan rejected the crowded floorplan, as it must"; \
+	else \
+	  tail -n 20 $(LOGS)/check_floorplan_crowded.log; echo "check_floorplan failed, but not on utilization"; exit 1; \
+	fi
+
+# clock tree, macro clock lead and cell count against the plan
+.PHONY: own-checks own-checks-fault
+own-checks: $(FLOW)/6_final.gds
+	$(OPENROAD) flow/own_checks.tcl 2>&1 | tee $(LOGS)/own_checks.log | grep -E '^(ok|FAIL) |own checks'
+
+# The checks must reject a copy of the final database in which every SRAM
+# clock pin hangs on the clk port net and one register clock pin sits behind
+# eight buffers, and a cell count held to the requirements' plan of 32,000.
+own-checks-fault: $(FLOW)/6_final.gds
+	@mkdir -p $(FLOW)/fault
+	@printf '%s\n' 'read_db $(FLOW)/6_final.odb' 'set block [ord::get_db_block]' \
+	  'set port_net [[$$block findBTerm clk] getNet]' \
+	  'foreach inst [$$block getInsts] { if {[[$$inst getMaster] isBlock]} { foreach pin {A_CLK B_CLK} { set iterm [$$inst findITerm $$pin]; if {$$iterm ne "NULL"} { $$iterm disconnect; $$iterm connect $$port_net } } } }' \
+	  'set flop [$$block findInst u_trigger.xtrig_out\$$_DFF_PN0_]; set clock_pin [$$flop findITerm CLK]; set net [$$clock_pin getNet]' \
+	  'set master [[ord::get_db] findMaster sg13g2_buf_1]' \
+	  'for {set i 0} {$$i < 8} {incr i} { set buffer [odb::dbInst_create $$block $$master fault_buffer_$$i]; $$buffer setLocation {*}[$$flop getLocation]; $$buffer setPlacementStatus PLACED; set next [odb::dbNet_create $$block fault_net_$$i]; [$$buffer findITerm A] connect $$net; $$clock_pin disconnect; $$clock_pin connect $$next; [$$buffer findITerm X] connect $$next; set net $$next }' \
+	  'write_db $(FLOW)/fault/clocks.odb' > $(FLOW)/fault/clocks.tcl
+	$(OPENROAD) $(FLOW)/fault/clocks.tcl > $(LOGS)/fault_clocks.log 2>&1
+	@if CHECK_DB=$(FLOW)/fault/clocks.odb PLANNED_CELLS=32000 $(OPENROAD) flow/own_checks.tcl > $(LOGS)/own_checks_fault.log 2>&1; then \
+	  echo "own checks passed the faulty database"; exit 1; \
+	fi
+	@if grep -q '^FAIL  logic cells' $(LOGS)/own_checks_fault.log && grep -q '^FAIL  clk slow skew' $(LOGS)/own_checks_fault.log \
+	    && grep -q '^FAIL  .*u_sram lead slow' $(LOGS)/own_checks_fault.log; then \
+	  grep -m 4 '^FAIL' $(LOGS)/own_checks_fault.log; echo "own checks rejected the faulty database, as they must"; \
+	else \
+	  tail -n 20 $(LOGS)/own_checks_fault.log; echo "own checks failed, but not on cells, skew and lead"; exit 1; \
+	fi
+
+# hand-off views: GDS, abstract LEF, netlist, SPEF, SDC and a timing model
+# for each corner
+.PHONY: views
+views: $(FLOW)/6_final.gds
+	@mkdir -p build/views
+	$(OPENROAD) flow/views.tcl > $(LOGS)/views.log 2>&1 || { tail -n 20 $(LOGS)/views.log; exit 1; }
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/views_liberty.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	@ls build/views

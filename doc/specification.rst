@@ -11,6 +11,8 @@ Sizing parameter
 
 The FFT length N is the sizing parameter. It is 128 (``LOG2N = 7``). The plan set it at 256, to be moved to 128 or 512 after the first synthesis if that came nearer the planned size. The first synthesis gave 43,721 logic cells at N = 256 and 41,879 at N = 128, so N is 128 (``runs/``, first synthesis). All figures below are for N = 128. Every memory keeps its 256-word macro. The overlap buffer and the window and mask tables use addresses 0 to 127, and the FFT's two delay-line macros hold 64 and 32 words.
 
+The planned size is 42,000 logic cells (buffers and tie cells aside). ``make own-checks`` fails when synthesis gives a count more than 10% away from it.
+
 Clocking and reset
 ==================
 
@@ -229,7 +231,7 @@ Clock gates are sg13g2_slgcp_1 cells behind the clock_gate wrapper, with the tes
 Floorplan
 =========
 
-The outline is a 5:1 strip with its long edges north and south. It is sized so that the cells of the scan-inserted netlist, tie cells included, before timing repair and the clock tree, and the macros fill 46% of the core (DR-9). It is fixed at RTL freeze. The flow computes it from the netlist and records it in ``runs/``. For the current netlist the scan-inserted cells and tie cells take 847,182 um2 and the macros 1,081,790 um2, which fill 46% of a core of 4,579.2 by 918.5 um (die 4,599.4 by 941.2 um). About 7,700 of the cells are tie cells, because every kit flop has a reset pin and registers without a reset tie it high.
+The outline is a 5:1 strip with its long edges north and south. It is sized so that the cells of the scan-inserted netlist, tie cells included, before timing repair and the clock tree, and the macros fill 46% of the core (DR-9). It is fixed at RTL freeze. The flow computes it from the netlist and records it in ``runs/``. For the current netlist the scan-inserted cells and tie cells take 845,233 um2 and the macros 1,081,790 um2. The flow rounds the core up to whole rows, which gives a core of 4,576.8 by 918.5 um (die 4,597.0 by 941.2 um) at 45.8%. A core of 4,579.7 by 914.8 um (242 rows) would give 46.0%. About 7,700 of the cells are tie cells, because every kit flop has a reset pin and registers without a reset tie it high.
 
 .. list-table:: Macros
    :header-rows: 1
@@ -299,6 +301,22 @@ Clock tree
 The clk pin stands at the centre of the north edge, so the trunk runs about 2.2 mm each way along the centre band rather than 4.4 mm from one end. This halves the insertion delay and the on-chip variation on uncommon clock paths. Leaves drive at most 8 sinks (the kit's fanout limit), and at most 6 in the trigger and halfband2 output regions, so that an ECO flop can join an existing leaf.
 
 Hold at the SRAM inputs binds at the slow corner (0.89 ns on the 512 x 32 address and data pins, 1.02 ns on the two-port data pins) as well as at the fast one (about 0.37 ns). Each macro's clock pin is therefore tapped from the branch that clocks its pin registers, a few levels above the register leaves, for a lead of about 1.0 ns at the slow corner and 0.5 ns at the fast one, with a short uncommon path (DR-6). The lead also adds to the read-data margin, and the input setup paths have more than 5 ns to spare. Inputs that still miss hold are repaired with delay cells, budgeted at up to 650 cells. The clk_acq tree is local to the east end.
+
+The trees are held to the targets below by the project's own script (``make own-checks``), on the final database with its extracted wiring. Arrivals are taken at the register clock pins, gated branches included, late at the slow corner and early at the fast one. Skew is the spread from the earliest to the latest register. A skew of 10% of the period keeps the hold repair inside the delay-cell budget, and a mean insertion delay of at most half the period leaves the chip's tree room to balance two copies of the block against its other loads.
+
+.. list-table:: Clock tree targets
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - Skew, each clock and corner
+     - at most 10% of the period (0.87 ns on clk, 1.00 ns on clk_acq)
+   * - Mean insertion delay, each clock and corner
+     - at most half the period (4.35 ns on clk, 5.00 ns on clk_acq)
+   * - SRAM clock lead over its pin registers' mean
+     - 0.7 to 1.3 ns at slow, 0.3 to 0.7 ns at fast
+   * - Delay cells at the SRAM inputs
+     - at most 650
 
 Power grid
 ==========

@@ -1,4 +1,4 @@
-set checkpoint build/flow/8_route.odb
+set checkpoint build/flow/8_eco.odb
 source flow/lib.tcl
 
 # fill

@@ -94,14 +94,14 @@ utl::redirectFileEnd
 
 # repair
 # Cells that move are routed again, the rest keep their routes.
-repair_design
+repair_design -cap_margin 20 -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt

@@ -1,4 +1,4 @@
-include = "signoff/lanciano_ddc.limits.toml"
+include = ["signoff/lanciano_ddc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 

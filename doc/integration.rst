@@ -1,0 +1,109 @@
+=================================
+Lanciano-DDC integration notes
+=================================
+
+Lanciano-DDC is a flat hard block of the acquisition ASIC, and the chip carries two copies placed identically. This document gives what the chip needs to place, supply, clock and time the block. Ports and their behaviour are given in the Lanciano-DDC interface specification, and the floorplan and clock plan in the Lanciano-DDC specification.
+
+Outline and layers
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 4,597.0 x 941.2 um
+   * - Core
+     - 4,576.8 x 918.5 um
+   * - Signal layers
+     - Metal1 to Metal5
+   * - Block supply pins
+     - TopMetal1 stripes, VDD and VSS, north to south over the whole core
+   * - Left to the chip
+     - TopMetal2, over the whole block
+   * - Pin edges
+     - west (ADC), north (clk, rst_n, xtrig_out, scan), east (link, clk_acq, rst_acq_n); none on the south edge
+
+The long edges face the neighbouring blocks. No signal of the block uses TopMetal1 or TopMetal2, so the chip can route over the block on TopMetal2.
+
+Power
+=====
+
+The block's grid ends in TopMetal1 stripes 2.2 um wide at a pitch of 75.6 um for each net, which are its supply pins. The chip's TopMetal2 straps must cross them from west to east and join them through TopVia2 at every crossing of the same net.
+
+The static drop is analysed with the supply fed only where the chip's straps land. The strap plan assumed for that analysis is given below. A chip grid with straps further apart than this needs the drop analysis run again, because the limit of 3% per rail applies to the block alone.
+
+.. list-table:: Assumed TopMetal2 straps (y from the block's south edge)
+   :header-rows: 1
+
+   * - Net
+     - Direction
+     - Width
+     - Pitch
+     - First strap
+   * - VDD
+     - west to east
+     - 10 um
+     - 200 um
+     - y = 50 um
+   * - VSS
+     - west to east
+     - 10 um
+     - 200 um
+     - y = 150 um
+
+Each crossing of a strap with a TopMetal1 stripe of its own net is one feed point, which gives 300 points on VDD and 250 on VSS. ``flow/power_sources.tcl`` computes them from the grid into ``signoff/power_sources.toml``, and ``make check-power-sources`` fails when the committed points no longer match the grid.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Tree
+   * - clk
+     - north edge, centre
+     - 8.70 ns (115 MHz)
+     - trunk along the centre band, both ways from the pin
+   * - clk_acq
+     - east edge
+     - 10.0 ns
+     - local to the east end
+
+clk and clk_acq are asynchronous to each other. Every path between them passes a synchronizer or the Gray-coded pointers of a FIFO, so the chip needs no timing relation between the two. The insertion delay of each tree is measured by ``make own-checks`` and recorded in ``runs/``. Because the port budgets count from the mean clock arrival at the port registers, the chip balances its clock to that mean.
+
+Port timing
+===========
+
+Input and output budgets are given against the mean clock arrival at the registers of the port's clock. Inputs are assumed to be driven by sg13g2_buf_4 and outputs to drive 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - adc_data, adc_valid
+     - clk
+     - 0.00, 3.10 ns
+     - 
+   * - xtrig_out
+     - clk
+     - 
+     - 0.00, 4.35 ns
+   * - seg_axis, pkt_axis
+     - clk_acq
+     - 0.00, 4.50 ns
+     - 0.00, 4.50 ns
+
+rst_n and rst_acq_n are asynchronous. Each is released inside the block through the reset synchronizer of its domain, so the chip can release them at any time.
+
+Test
+====
+
+The scan ports (scan_en, scan_mode, scan_in[7:0], scan_out[7:0]) must be held at 0 in functional mode. In shift mode both clocks run at 50 MHz, and chain 7 is clocked by clk_acq, the others by clk. The chain lengths are written by the flow to ``build/flow/scan_chains.txt``.

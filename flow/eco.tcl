@@ -1,0 +1,183 @@
+set checkpoint [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "build/flow/8_route.odb"}]
+source flow/lib.tcl
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+if {[info exists ::env(ECO_OUT)]} {
+  set flow_dir $::env(ECO_OUT)
+  set report_dir $flow_dir
+  file mkdir $flow_dir
+}
+
+set scan_controls_free 1
+set ::clock_tree_built 1
+read_constraints constraints/lanciano_ddc_func.sdc
+
+# Post-route ECO
+# The routed database is extracted with the kit's OpenRCX rules and the cut
+# resistances of its technology LEF. Three kinds of miss found on the
+# extracted routing are mended here, before fill:
+# - register clock pins whose slew at the slow corner is over 150 ps get a
+#   buffer of their own next to them (the tree builder left a few flops on
+#   long upper-level nets);
+# - capacitance and slew limits (repair_design), among them the SRAM read
+#   data pins, whose Liberty limit is 64 fF;
+# - hold at the fast corner (repair_timing -hold), which the repair at
+#   global route judged on estimated wires.
+# Only new and resized cells move; every net whose pins changed is routed
+# again, the other wires stay.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+proc extract {name} {
+  global rules flow_dir
+  extract_parasitics -ext_model_file $rules
+  write_spef $flow_dir/$name.spef
+  read_spef -corner slow $flow_dir/$name.spef
+  read_spef -corner fast $flow_dir/$name.spef
+}
+
+set clock_slew_limit 0.150
+proc clock_pins_over {limit} {
+  set over {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[[[$db_pin getInst] getMaster] isBlock]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} { lappend over [list [get_full_name $pin] $slew $pin] }
+  }
+  return $over
+}
+
+proc summary {title} {
+  global clock_slew_limit
+  set lines [list "== $title"]
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      set worst 1e9
+      foreach end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] {
+        set worst [expr {min($worst, [get_property $end slack])}]
+      }
+      lappend lines "$check WNS $corner [format %.3f $worst]"
+    }
+  }
+  set hold_misses 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max 0.0] {
+    incr hold_misses
+  }
+  lappend lines "hold endpoints below 0 $hold_misses"
+  lappend lines "capacitance violations [sta::max_capacitance_violation_count]"
+  lappend lines "slew violations [sta::max_slew_violation_count]"
+  set over [clock_pins_over $clock_slew_limit]
+  lappend lines "clock pins over [expr {int($clock_slew_limit * 1000)}] ps at slow [llength $over]"
+  foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 9] {
+    lappend lines "  [lindex $entry 0] [format %.1f [expr {[lindex $entry 1] * 1000}]] ps"
+  }
+  return [join $lines \n]
+}
+
+extract 8_eco_before
+set before [summary "routed, before the ECO"]
+puts $before
+
+# snapshot
+array set master_of {}
+foreach inst [$block getInsts] {
+  set master_of([$inst getName]) [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+# clock pin slew
+# Loads on one net that are within 40 um of each other share a buffer.
+set clock_buffers 0
+set groups {}
+foreach entry [clock_pins_over $clock_slew_limit] {
+  set iterm [sta::sta_to_db_pin [lindex $entry 2]]
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set placed 0
+  for {set i 0} {$i < [llength $groups]} {incr i} {
+    lassign [lindex $groups $i] group_net gx gy pins
+    if {$group_net eq [$net getName] && abs($gx - $x) + abs($gy - $y) < 40 * $micron} {
+      lset groups $i [list $group_net $gx $gy [concat $pins [list [lindex $entry 2]]]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} { lappend groups [list [$net getName] $x $y [list [lindex $entry 2]]] }
+}
+foreach group $groups {
+  lassign $group net x y pins
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+    -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
+  incr clock_buffers
+}
+puts "clock pin buffers $clock_buffers"
+
+# electrical and hold repair
+repair_design -cap_margin 10 -slew_margin 10
+repair_timing -hold -hold_margin 0.03 -verbose
+
+# legalize the new and resized cells only
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists master_of($name)] && $master_of($name) eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  } else {
+    lappend touched $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+}
+if {[catch {check_placement -verbose} result]} {
+  error "illegal placement: $result"
+}
+global_connect
+puts "new or resized cells [llength $touched]"
+
+# route again
+# An incremental detailed route on the database read back from disk fails.
+# It stops with DRT-1010 (a non-orthogonal wire) on the router's own wires to
+# the SRAM pins, which are off the track grid, and with those nets routed
+# again it left 283,402 markers after its first pass. Every signal and clock
+# wire is therefore removed, and the detailed router starts again from the
+# global routes, which are kept but for the nets that changed.
+set touched_nets {}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend touched_nets [$net getName] }
+  }
+}
+set touched_nets [lsort -unique $touched_nets]
+puts "nets with new or moved pins [llength $touched_nets]"
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+detailed_route -output_drc $report_dir/eco_drc.rpt -output_maze $flow_dir/eco_maze.log \
+  -drc_report_iter_step 5 -verbose 1
+if {[repair_antennas]} {
+  detailed_route -output_drc $report_dir/eco_drc.rpt -output_maze $flow_dir/eco_maze.log -verbose 1
+}
+check_antennas -report_file $report_dir/eco_antennas.txt
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+
+extract 8_eco_after
+set after [summary "after the ECO"]
+puts $after
+set report [open $report_dir/eco.txt w]
+puts $report $before
+puts $report "clock pin buffers $clock_buffers"
+puts $report "new or resized cells [llength $touched]"
+puts $report "nets with new or moved pins [llength $touched_nets]"
+puts $report $after
+close $report
+
+write_db $flow_dir/8_eco.odb
