@@ -136,7 +136,7 @@ OWN_CHECKS := check-power-sources scan-flush scan-flush-fault reset-x reset-x-fa
   check-floorplan-placed check-floorplan-fault check-floorplan-utilization-fault own-checks own-checks-fault
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
-	  $(MAKE) -k $(OWN_CHECKS) views || status=1; exit $$status
+	  $(MAKE) -k $(OWN_CHECKS) views picture-final || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -173,11 +173,15 @@ $(FLOW)/8_eco.odb: $(STAMPS)/eco.md5
 $(FLOW)/6_final.gds: $(STAMPS)/final.md5
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/9_final.log 2>&1 || { tail -n 20 $(LOGS)/9_final.log; exit 1; }
 
-.PHONY: cts route eco gds
+$(FLOW)/reports/final.png: $(FLOW)/6_final.gds flow/picture.py
+	klayout -zz -r flow/picture.py -rd def_file=$(FLOW)/6_final.def -rd png_file=$@ > $(LOGS)/picture_final.log 2>&1 || { tail -n 20 $(LOGS)/picture_final.log; exit 1; }
+
+.PHONY: cts route eco gds picture-final
 cts: $(FLOW)/6_cts.odb
 route: $(FLOW)/8_route.odb
 eco: $(FLOW)/8_eco.odb
 gds: $(FLOW)/6_final.gds
+picture-final: $(FLOW)/reports/final.png
 
 # scan flush and reset X checks
 SCAN_FLUSH_DB ?= $(FLOW)/6_final.odb
