@@ -115,7 +115,10 @@ foreach group $groups {
 puts "clock pin buffers $clock_buffers"
 
 # electrical and hold repair
-repair_design -cap_margin 10 -slew_margin 10
+# The whole block is routed again afterwards, which moved one SRAM read-data
+# load from under its 64 fF limit to 70 fF in the trial, so the capacitance
+# margin is wide.
+repair_design -cap_margin 30 -slew_margin 20
 repair_timing -hold -hold_margin 0.03 -verbose
 
 # legalize the new and resized cells only
