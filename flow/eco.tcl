@@ -172,6 +172,9 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 
+# The database is written before the extraction, which drops the router's
+# patches from the wires.
+write_db $flow_dir/8_eco.odb
 extract 8_eco_after
 set after [summary "after the ECO"]
 puts $after
@@ -182,5 +185,3 @@ puts $report "new or resized cells [llength $touched]"
 puts $report "nets with new or moved pins [llength $touched_nets]"
 puts $report $after
 close $report
-
-write_db $flow_dir/8_eco.odb

@@ -34,7 +34,22 @@ The project needs the `signoff` command installed on the machine (version 1.6 or
     make model      # regenerate the reference model's test cases
     make bench      # the twelve bench runs with Verilator
     make place      # synthesis, scan, floorplan, macros, pins, grid, placement
+    make gds        # clock tree, routing, post-route ECO, fill and GDS
+    make views      # hand-off views in build/views: GDS, LEF, netlist, SPEF, SDC, Liberty at three corners
     make ci         # what CI runs
+    make signoff    # everything from the RTL, the whole sign-off run with --record, the own checks
+
+`make signoff` builds every result from an empty `build/` (about 2.5 hours to the GDS on 8 threads, then about 1.5 hours of sign-off), runs `signoff run signoff/lanciano_ddc.toml --record`, and then the project's own checks, each together with the bad input that it must reject:
+
+| Target | What it checks | Bad input it must reject |
+|---|---|---|
+| `scan-flush` | a pattern shifts through all 8 chains of the final netlist (Verilator), each in exactly its length | chain 3 with one flop skipped |
+| `reset-x` | no control output is unknown after reset (Icarus, four-state) | a FIFO write pointer without its reset |
+| `check-floorplan-placed` | utilization at the floorplan (46% within 2 points), aspect, macros, keep-outs, pin sides, chains, routing layers | a macro turned toward the core edge; a floorplan with 2,000 extra flops |
+| `own-checks` | skew and mean insertion delay of each clock at slow and fast, SRAM clock lead, delay cells at the SRAM inputs, logic cells against the planned 42,000 | a database with the SRAM clocks on the port net and one register behind eight buffers, and the plan's 32,000 cells |
+| `check-power-sources` | the committed feed points of the drop analysis match the grid | |
+
+The block is flat, so flat timing across a hierarchy does not apply.
 
 `.ci/run` is the test command: it runs the four steps of `make ci` (`model-check`, `signoff-function`, `ci-flow`, `signoff-early`) in turn, in about 15 minutes on 8 threads. Together they run the model's self-checks, `signoff run signoff/lanciano_ddc.toml --only lock,design,bench,coverage,mutants,goals`, the flow through global placement and scan stitching with its own checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check `flow/check_floorplan.tcl` together with the bad input it must reject, and `signoff run --early` on the placed database.
 
