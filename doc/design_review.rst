@@ -42,7 +42,7 @@ The plan was reviewed against the requirements before design work, in three inde
      - Hold at the SRAM inputs binds at the slow corner, and a 0.4 ns early SRAM clock group failed by 0.3 to 0.6 ns on about 630 inputs.
      - serious
      - The clk pin is at the north centre, each macro clock is tapped a few levels above its pin registers' leaves for a lead of about 1.0 ns, and the rest takes delay cells (at most 650).
-     - clock tree and hold repair runs (not run yet)
+     - ``make own-checks`` in the run from a clean checkout (``runs/``, make signoff): hold is met at every SRAM input with 127 delay cells, and 11 of 15 SRAM clocks lead by 0.72 to 1.04 ns at slow. Four lead by 0.34 to 0.59 ns, which stands open.
    * - DR-7
      - The frame read start gave a read-after-write distance of 1, not 2, which put the latency one clock off.
      - minor

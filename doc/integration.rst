@@ -74,7 +74,20 @@ Clocks
      - 10.0 ns
      - local to the east end
 
-clk and clk_acq are asynchronous to each other. Every path between them passes a synchronizer or the Gray-coded pointers of a FIFO, so the chip needs no timing relation between the two. The insertion delay of each tree is measured by ``make own-checks`` and recorded in ``runs/``. Because the port budgets count from the mean clock arrival at the port registers, the chip balances its clock to that mean.
+clk and clk_acq are asynchronous to each other. Every path between them passes a synchronizer or the Gray-coded pointers of a FIFO, so the chip needs no timing relation between the two. The insertion delay of each tree is measured by ``make own-checks`` on the extracted final database. Because the port budgets count from the mean clock arrival at the registers, the chip balances its clock to that mean.
+
+.. list-table:: Insertion delay at the registers (``runs/``, make signoff)
+   :header-rows: 1
+
+   * - Clock
+     - Slow, mean (range)
+     - Fast, mean (range)
+   * - clk
+     - 3.09 ns (2.61 to 3.46)
+     - 1.24 ns (1.08 to 1.40)
+   * - clk_acq
+     - 1.17 ns (1.13 to 1.21)
+     - 0.45 ns (0.43 to 0.47)
 
 Port timing
 ===========
@@ -107,3 +120,8 @@ Test
 ====
 
 The scan ports (scan_en, scan_mode, scan_in[7:0], scan_out[7:0]) must be held at 0 in functional mode. In shift mode both clocks run at 50 MHz, and chain 7 is clocked by clk_acq, the others by clk. The chain lengths are written by the flow to ``build/flow/scan_chains.txt``.
+
+Views
+=====
+
+``make views`` writes the hand-off views of the final database to ``build/views``: the GDS, an abstract LEF, the netlist without fill cells, the SPEF from the kit's OpenRCX rules, the SDC of the functional mode with the tree built, and a Liberty timing model for each of the slow, typical and fast corners. Each timing model is written in a session that holds only its own corner, and without the SDC's driving cell on the inputs, so that the clock port's arcs carry no outside cell. The SRAM views that these rest on are the kit's.

@@ -19,9 +19,13 @@ lefdef.produce_labels = False
 lefdef.produce_lef_labels = False
 options.lefdef_config = lefdef
 
-view = pya.LayoutView()
+view = pya.LayoutView(True)
 view.load_layout(def_file, options, False)
 layout = view.cellview(0).layout()
+
+# filler cells would cover the free rows
+for cell in [cell for cell in layout.each_cell() if cell.name.startswith("sg13g2_fill")]:
+    layout.delete_cell(cell.cell_index())
 
 # layers: cells, SRAMs, keep-outs, straps, stripes and ports
 shown = [

@@ -86,3 +86,33 @@ WNS and TNS are setup slack at the slow corner in ns; hold, overflow and DRC are
      - 
      - +76 cells
      - ECO B trial
+   * - post-route ECO trial on the first routed database
+     - a7f8c6e
+     - ECO, stopped in detailed route
+     - +0.43 extracted
+     - 
+     - -0.041 at fast, 35 endpoints, before the ECO
+     - 
+     - DRT-1010, then 283,402 markers after the first pass
+     - 
+     - ECO trial
+   * - rehearsal of the flow and of the sign-off run
+     - a7f8c6e
+     - sign-off, stopped in DRC
+     - +0.279 extracted by the flow
+     - 
+     - +0.023 at fast (flow)
+     - 0
+     - 9,837 Min_Area markers by the router's checker
+     - 
+     - rehearsal
+   * - make signoff from a clean checkout
+     - 32e2104
+     - whole sign-off, own checks, views
+     - +0.135 after extraction
+     - 0
+     - +0.028 at fast
+     - 0
+     - 0 router markers; DRC not finished when written
+     - 1,014,304 after routing (59,275 cells)
+     - make signoff
