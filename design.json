@@ -101,7 +101,7 @@
   },
   "goal": {
     "figure": "logic_cells",
-    "claimed": 41896
+    "claimed": 41827
   },
   "lineage": {
     "kind": "own",

@@ -74,11 +74,22 @@ Sign-off run
    * - electrical
      - OPEN: ``fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_history.u_history_bank4.g_512x32.u_sram/A_DOUT[9] 64.97 fF (at most 64)``, the same in shift
    * - drc
-     - not finished when this was written: the front-end, back-end and well rules and four of the six extra-rule tiles ran with no marker; two extra-rule tiles were still running after 95 minutes
+     - the front-end, back-end and well rules ran with no marker, and so did four of the six tiles of the extra rules; the other two tiles were still running after 105 minutes when this was written. The second run below passed drc with the main rules (``PASS  drc  3 of 3 items passed``, with ``note: the kit's extra rules were not run`` and ``note: density was not checked``)
    * - record
-     - not known when this was written; the run writes ``runs/signoff.csv`` at its end
+     - not finished with the DRC; see the second run
 
-The two pending rows with nothing under them were removed after this run. A second sign-off run on the same database (``--out build/signoff/insurance``, with the committed pending rows and the extra DRC rules left out) then passed slack and clocks.
+The two pending rows with nothing under them were removed after this run. Because the two extra-rule tiles showed no end, a second sign-off run started on the same database and GDS, with ``--record``, in a clone of the same commit (``--out build/signoff/insurance``). It used the pending rows as they stand after this run, and ``[decks] extra_rules = false`` was added to its configuration in that clone only, not committed. It ended:
+
+::
+
+    OPEN  electrical   17 of 19 items passed, 222 s
+    PASS  drc          3 of 3 items passed, 1690 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row lanciano_ddc:record: remove the row
+            note: 20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL lanciano_ddc (not signed off): 28 passed; failed: record; open: electrical; not applicable: frozen, rebuilt, levels, faults
+
+Slack and clocks passed there. ``runs/signoff.csv`` is the file that this second run wrote. None of its 20 figures depends on the DRC, among them setup_slack_ns = 0.134967, hold_slack_ns = 0.027564, cell_area_um2 = 1.0143e+06 and power_mw = 104.884. The record row in ``signoff/pending``, under which nothing failed, is removed. With the committed rows, every check but electrical passed in one run or the other. The extra DRC rules have no result on this database.
 
 The capacitance miss is 1.5% over. The ECO stage found no pin over its limit on its own extraction, which uses the kit's nominal rules, while sign-off scales capacitance by 1.12 at the slow corner (``note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88``). The ECO stage should judge on the same scaling.
 
