@@ -1,7 +1,7 @@
 make signoff from a clean checkout
 ==================================
 
-``make signoff`` ran on 8 threads in a fresh clone with an empty ``build/``, from synthesis to the GDS, then ``signoff run signoff/lanciano_ddc.toml --record`` and the project's own checks. It was started at commit a7f8c6e. The ECO stage was stopped twice before it finished, and the run went on from that stage with the ``flow/eco.tcl`` of commits 7a0a539 (30% capacitance margin) and 32e2104 (database written before extraction), so its results are those of commit 32e2104. The files of the earlier stages are the same in all three commits. The reason for 32e2104 came from a sign-off run on a rehearsal database built with the scripts of commit a7f8c6e (runs, rehearsal), which found 9,837 Min_Area markers on Metal2 to Metal4 where ``extract_parasitics`` had dropped the router's patches before the database was written.
+``make signoff`` ran on 8 threads in a fresh clone with an empty ``build/``, from synthesis to the GDS, then ``signoff run signoff/lanciano_ddc.toml --record`` and the project's own checks. It was started at commit a7f8c6e. Before its ECO stage began, the clone took the ``flow/eco.tcl`` of commit 7a0a539 (30% capacitance margin). That stage was stopped after a few minutes and run again from its start with the ``flow/eco.tcl`` of commit 32e2104 (database written before extraction), so the results are those of commit 32e2104. The files of the earlier stages are the same in all three commits. The reason for 32e2104 came from a sign-off run on a rehearsal database built with the scripts of commit a7f8c6e (runs, rehearsal), which found 9,837 Min_Area markers on Metal2 to Metal4 where ``extract_parasitics`` had dropped the router's patches before the database was written.
 
 Synthesis gave 41,827 logic cells, 7,120 flops and 32 clock gates. The floorplan is a core of 4,576.8 x 918.5 um at 45.8%, from 845,233 um2 of scan-inserted cells with their tie cells and 1,081,790 um2 of macros.
 
@@ -96,7 +96,7 @@ The capacitance miss is 1.5% over. The ECO stage found no pin over its limit on 
 Own checks
 ----------
 
-Each ran on the final database and each rejected its bad input (``make -k`` with the targets of ``make signoff``'s own list).
+``make signoff`` starts them only once the sign-off run has ended, so they were run ahead of it, as a separate ``make -k`` of the same targets in the same clone, on 4 threads while the sign-off run was in DRC. Each ran on the final database and each rejected its bad input.
 
 .. list-table::
    :header-rows: 1
