@@ -74,11 +74,11 @@ Sign-off run
    * - electrical
      - OPEN: ``fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_history.u_history_bank4.g_512x32.u_sram/A_DOUT[9] 64.97 fF (at most 64)``, the same in shift
    * - drc
-     - the front-end, back-end and well rules ran with no marker, and so did four of the six tiles of the extra rules; the other two tiles were still running after 105 minutes when this was written. The second run below passed drc with the main rules (``PASS  drc  3 of 3 items passed``, with ``note: the kit's extra rules were not run`` and ``note: density was not checked``)
+     - the front-end, back-end and well rules ran with no marker, and so did five of the six tiles of the extra rules (extra4 after about 2 hours); the tile extra0 was still running after 2 hours when this was written. The second run below passed drc with the main rules (``PASS  drc  3 of 3 items passed``, with ``note: the kit's extra rules were not run`` and ``note: density was not checked``)
    * - record
      - not finished with the DRC; see the second run
 
-The two pending rows with nothing under them were removed after this run. Because the two extra-rule tiles showed no end, a second sign-off run started on the same database and GDS, with ``--record``, in a clone of the same commit (``--out build/signoff/insurance``). It used the pending rows as they stand after this run, and ``[decks] extra_rules = false`` was added to its configuration in that clone only, not committed. It ended:
+The two pending rows with nothing under them were removed after this run. Because two extra-rule tiles showed no end after 95 minutes, a second sign-off run started on the same database and GDS, with ``--record``, in a clone of the same commit (``--out build/signoff/insurance``). It used the pending rows as they stand after this run, and ``[decks] extra_rules = false`` was added to its configuration in that clone only, not committed. It ended:
 
 ::
 
