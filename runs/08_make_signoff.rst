@@ -74,9 +74,9 @@ Sign-off run
    * - electrical
      - OPEN: ``fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_history.u_history_bank4.g_512x32.u_sram/A_DOUT[9] 64.97 fF (at most 64)``, the same in shift
    * - drc
-     - the front-end, back-end and well rules ran with no marker, and so did five of the six tiles of the extra rules (extra4 after about 2 hours); the tile extra0 was still running after 2 hours when this was written. The second run below passed drc with the main rules (``PASS  drc  3 of 3 items passed``, with ``note: the kit's extra rules were not run`` and ``note: density was not checked``)
+     - pass, main and extra rules, no marker (``PASS  drc  3 of 3 items passed, 9284 s``, with ``note: density was not checked``); two of the six extra-rule tiles took about 2.5 hours
    * - record
-     - not finished with the DRC; see the second run
+     - failed only on ``fail pending/*: nothing fails under the pending row lanciano_ddc:record: remove the row``, with ``note: 20 figures were written to runs/signoff.csv, not compared``; the verdict was ``SIGNOFF FAIL lanciano_ddc (not signed off): 26 passed; failed: slack, clocks, record; open: electrical``
 
 The two pending rows with nothing under them were removed after this run. Because two extra-rule tiles showed no end after 95 minutes, a second sign-off run started on the same database and GDS, with ``--record``, in a clone of the same commit (``--out build/signoff/insurance``). It used the pending rows as they stand after this run, and ``[decks] extra_rules = false`` was added to its configuration in that clone only, not committed. It ended:
 
@@ -89,7 +89,7 @@ The two pending rows with nothing under them were removed after this run. Becaus
             note: 20 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL lanciano_ddc (not signed off): 28 passed; failed: record; open: electrical; not applicable: frozen, rebuilt, levels, faults
 
-Slack and clocks passed there. ``runs/signoff.csv`` is the file that this second run wrote. None of its 20 figures depends on the DRC, among them setup_slack_ns = 0.134967, hold_slack_ns = 0.027564, cell_area_um2 = 1.0143e+06 and power_mw = 104.884. The record row in ``signoff/pending``, under which nothing failed, is removed. With the committed rows, every check but electrical passed in one run or the other. The extra DRC rules have no result on this database.
+Slack and clocks passed there. Both runs wrote the same ``runs/signoff.csv``, which is committed. None of its 20 figures depends on the DRC, among them setup_slack_ns = 0.134967, hold_slack_ns = 0.027564, cell_area_um2 = 1.0143e+06 and power_mw = 104.884. The record row in ``signoff/pending``, under which nothing failed, is removed. With the rows as now committed, every check but electrical passed, and electrical stays open under its row.
 
 The capacitance miss is 1.5% over. The ECO stage found no pin over its limit on its own extraction, which uses the kit's nominal rules, while sign-off scales capacitance by 1.12 at the slow corner (``note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88``). The ECO stage should judge on the same scaling.
 

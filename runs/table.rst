@@ -113,6 +113,6 @@ WNS and TNS are setup slack at the slow corner in ns; hold, overflow and DRC are
      - 0
      - +0.028 at fast
      - 0
-     - 0 router markers; DRC main rules pass, one extra-rule tile not finished
+     - 0 router markers; DRC clean, main and extra rules
      - 1,014,304 after routing (59,275 cells)
      - make signoff
