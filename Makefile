@@ -130,13 +130,20 @@ ci: model-check signoff-function ci-flow signoff-early
 
 # Everything from the RTL to the GDS, the whole sign-off run with its record,
 # and the project's own checks. It takes hours; its failures are the next work.
-# The own checks and the hand-off views follow the sign-off run, so that a
-# miss in one does not hide the others.
+# The own checks and the hand-off views run beside the sign-off run, and -k
+# keeps a miss in one from hiding the others.
 OWN_CHECKS := check-power-sources scan-flush scan-flush-fault reset-x reset-x-fault \
-  check-floorplan-placed check-floorplan-fault check-floorplan-utilization-fault own-checks own-checks-fault
+  check-floorplan-placed check-floorplan-fault check-floorplan-utilization-fault own-checks own-checks-fault \
+  check-pin-order check-pin-order-fault
+.PHONY: signoff signoff-record own-checks-all
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
-	  $(MAKE) -k $(OWN_CHECKS) views picture-final || status=1; exit $$status
+	$(MAKE) -k -j 2 signoff-record own-checks-all
+
+signoff-record: gds
+	signoff run $(SIGNOFF_CONFIG) --record
+
+own-checks-all: gds
+	$(MAKE) -k $(OWN_CHECKS) views picture-final
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -145,9 +152,9 @@ FORCE:
 
 # clock tree, routing and GDS
 $(STAMPS)/cts.md5: $(FLOW)/5_dpl.odb FORCE
-	@$(call stamp,flow/cts.tcl $(COMMON) $(SDC_FUNC) $<)
+	@$(call stamp,flow/cts.tcl flow/clock_taps.tcl $(COMMON) $(SDC_FUNC) $<)
 $(STAMPS)/grt.md5: $(FLOW)/6_cts.odb FORCE
-	@$(call stamp,flow/global_route.tcl $(COMMON) $(SDC_FUNC) $<)
+	@$(call stamp,flow/global_route.tcl flow/clock_taps.tcl $(COMMON) $(SDC_FUNC) $<)
 $(STAMPS)/route.md5: $(FLOW)/7_grt.odb FORCE
 	@$(call stamp,flow/detail_route.tcl $(COMMON) $(SDC_FUNC) $<)
 $(STAMPS)/eco.md5: $(FLOW)/8_route.odb FORCE
@@ -236,6 +243,47 @@ check-power-sources: $(FLOW)/3_pdn.odb
 	@diff signoff/power_sources.toml build/power_sources/power_sources.toml > /dev/null || { echo "signoff/power_sources.toml differs from the grid: run make power-sources"; exit 1; }
 	@echo "signoff/power_sources.toml matches the grid"
 
+# pin order
+# The databases are not prerequisites here, so that a check never starts the
+# flow. A missing database fails the target.
+PIN_ORDER_DIR := build/pin_order
+PIN_CHECK_DB ?= $(FLOW)/6_final.odb
+PIN_CHECK_CSV := $(PIN_ORDER_DIR)/$(basename $(notdir $(PIN_CHECK_DB))).csv
+.PHONY: pin-order check-pin-order check-pin-order-fault
+
+pin-order:
+	@test -f $(FLOW)/3_pins.odb || { echo "$(FLOW)/3_pins.odb is missing"; exit 1; }
+	PIN_DB=$(FLOW)/3_pins.odb PIN_ORDER_OUT=doc/pin_order.csv $(OPENROAD) flow/pin_order.tcl
+
+# Every later database must keep the pins of doc/pin_order.csv.
+check-pin-order:
+	@test -f $(PIN_CHECK_DB) || { echo "$(PIN_CHECK_DB) is missing"; exit 1; }
+	@mkdir -p $(PIN_ORDER_DIR)
+	@PIN_DB=$(PIN_CHECK_DB) PIN_ORDER_OUT=$(PIN_CHECK_CSV) $(OPENROAD) flow/pin_order.tcl > $(PIN_CHECK_CSV:.csv=.log) 2>&1 \
+	  || { tail -n 20 $(PIN_CHECK_CSV:.csv=.log); exit 1; }
+	@diff <(grep -v '^#' doc/pin_order.csv) <(grep -v '^#' $(PIN_CHECK_CSV)) || { echo "pin order of $(PIN_CHECK_DB) differs from doc/pin_order.csv"; exit 1; }
+	@echo "pin order of $(PIN_CHECK_DB) matches doc/pin_order.csv"
+
+# The check must reject a copy of the database with the pins of adc_data[3]
+# and adc_data[4] swapped on the west edge.
+check-pin-order-fault:
+	@test -f $(PIN_CHECK_DB) || { echo "$(PIN_CHECK_DB) is missing"; exit 1; }
+	@mkdir -p $(PIN_ORDER_DIR)/fault
+	@printf '%s\n' 'read_db $(PIN_CHECK_DB)' 'set block [ord::get_db_block]' 'set shapes {}' \
+	  'set bterms [list [$$block findBTerm {adc_data[3]}] [$$block findBTerm {adc_data[4]}]]' \
+	  'foreach bterm $$bterms { set pin [lindex [$$bterm getBPins] 0]; set box [lindex [$$pin getBoxes] 0]; lappend shapes [list [$$box getTechLayer] [$$box xMin] [$$box yMin] [$$box xMax] [$$box yMax]]; odb::dbBPin_destroy $$pin }' \
+	  'foreach bterm [lreverse $$bterms] shape $$shapes { set pin [odb::dbBPin_create $$bterm]; odb::dbBox_create $$pin {*}$$shape; $$pin setPlacementStatus PLACED }' \
+	  'write_db $(PIN_ORDER_DIR)/fault/swapped.odb' > $(PIN_ORDER_DIR)/fault/swap.tcl
+	$(OPENROAD) $(PIN_ORDER_DIR)/fault/swap.tcl > $(PIN_ORDER_DIR)/fault/swap.log 2>&1 || { tail -n 20 $(PIN_ORDER_DIR)/fault/swap.log; exit 1; }
+	@if $(MAKE) --no-print-directory check-pin-order PIN_CHECK_DB=$(PIN_ORDER_DIR)/fault/swapped.odb > $(PIN_ORDER_DIR)/fault/check.log 2>&1; then \
+	  echo "pin order check passed two swapped pins"; exit 1; \
+	fi
+	@if [ $$(grep -c '^[<>] adc_data\[[34]\],west,' $(PIN_ORDER_DIR)/fault/check.log) -eq 4 ] && [ $$(grep -c '^[<>]' $(PIN_ORDER_DIR)/fault/check.log) -eq 4 ]; then \
+	  grep '^[<>]' $(PIN_ORDER_DIR)/fault/check.log; echo "pin order check rejected the swapped pins, as it must"; \
+	else \
+	  tail -n 20 $(PIN_ORDER_DIR)/fault/check.log; echo "pin order check failed, but not on adc_data[3] and adc_data[4] alone"; exit 1; \
+	fi
+
 # The floorplan check must reject a copy of the floorplan with 2,000 extra
 # scan flops, which takes utilization past 48%.
 .PHONY: check-floorplan-utilization-fault
@@ -293,3 +341,62 @@ views: $(FLOW)/6_final.gds
 	  VIEW_CORNER=$$corner $(OPENROAD) flow/views_liberty.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
 	@ls build/views
+
+# eco copies
+# Each copy holds the sources with its patches applied, and its design.json
+# and rtl.f point into the copy, so that signoff and the flow run on it from
+# here. The copy is made anew whenever a patch, a copied source or this file
+# changes. A hunk that needs fuzz is refused like one that fails, because the
+# patches are made against this tree.
+ECO_SOURCES = $(sort $(shell find rtl model doc tb tests -type f)) design.json flow/rtl.f Makefile
+ECO_PATCHES_a := eco/a_persistence.patch
+ECO_PATCHES_ab := eco/a_persistence.patch eco/b_rounding.patch
+
+.PHONY: eco-a-src eco-ab-src
+eco-a-src: build/eco_a/design.json
+eco-ab-src: build/eco_ab/design.json
+
+.PRECIOUS: build/eco_%/inputs.md5
+build/eco_%/inputs.md5: FORCE
+	@mkdir -p $(@D); md5sum $(ECO_SOURCES) $(ECO_PATCHES_$*) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/eco_%/design.json: build/eco_%/inputs.md5
+	rm -rf $(@D)/src $(@D)/rtl.f $@
+	mkdir -p $(@D)/src/flow
+	cp -r rtl model doc tb tests design.json $(@D)/src/
+	cp flow/rtl.f $(@D)/src/flow/
+	for patch in $(ECO_PATCHES_$*); do patch -d $(@D)/src -p1 -F 0 --forward --batch --no-backup-if-mismatch < $$patch || exit 1; done
+	$(MAKE) -C $(@D)/src/model model > $(@D)/cases.log || { tail -n 20 $(@D)/cases.log; exit 1; }
+	sed -E 's#^rtl/#$(@D)/src/rtl/#' $(@D)/src/flow/rtl.f > $(@D)/rtl.f
+	sed -E 's#"(rtl|model|doc|tb|tests)/#"$(@D)/src/\1/#g' $(@D)/src/design.json > $@
+
+# eco A layout
+# The patched sources are synthesized on their own, and flow/eco_a.tcl copies
+# the cones of the new and changed registers into the routed base database.
+# The stamps follow the base stages, in a folder of the ECO.
+ECO_A := build/eco_a
+ECO_A_STAMPS := $(ECO_A)/stamps
+ECO_A_LOGS := $(ECO_A)/logs
+ECO_A_RTL_FILES = $(wildcard $(shell cat $(ECO_A)/rtl.f 2>/dev/null)) $(wildcard $(ECO_A)/src/rtl/*.svh $(ECO_A)/src/rtl/*.vh)
+eco_a_stamp = mkdir -p $(ECO_A_STAMPS) $(ECO_A_LOGS); md5sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_A_STAMPS)/synth.md5: $(ECO_A)/design.json FORCE
+	@$(call eco_a_stamp,flow/synth.tcl $(ECO_A)/rtl.f $(ECO_A_RTL_FILES))
+$(ECO_A_STAMPS)/layout.md5: $(ECO_A)/synth/lanciano_ddc.v $(FLOW)/6_final.gds FORCE
+	@$(call eco_a_stamp,flow/eco_a.tcl flow/eco.tcl flow/stream.py $(COMMON) $(SDC_FUNC) $(ECO_A)/synth/lanciano_ddc.v $(FLOW)/6_final.odb $(FLOW)/scan_chains.txt)
+
+$(ECO_A)/synth/lanciano_ddc.v: $(ECO_A_STAMPS)/synth.md5
+	SYNTH_OUT=$(ECO_A)/synth RTL_LIST=$(ECO_A)/rtl.f yosys -q -l $(ECO_A_LOGS)/1_synth.log -c flow/synth.tcl > /dev/null \
+	  || { tail -n 20 $(ECO_A_LOGS)/1_synth.log; exit 1; }
+	@cat $(ECO_A)/synth/cells.txt
+
+$(ECO_A)/flow/6_final.gds: $(ECO_A_STAMPS)/layout.md5
+	$(OPENROAD) flow/eco_a.tcl > $(ECO_A_LOGS)/eco_a.log 2>&1 || { tail -n 20 $(ECO_A_LOGS)/eco_a.log; exit 1; }
+	@sed -n '2,8p' $(ECO_A)/flow/reports/eco_a.txt
+
+.PHONY: eco-a-synth eco-a eco-a-scan-flush
+eco-a-synth: $(ECO_A)/synth/lanciano_ddc.v
+eco-a: $(ECO_A)/flow/6_final.gds
+
+eco-a-scan-flush: $(ECO_A)/flow/6_final.gds
+	SCAN_CHAINS=$(ECO_A)/flow/scan_chains.txt flow/scan_flush.sh $(ECO_A)/flow/6_final.odb $(ECO_A)/scan_flush

@@ -31,8 +31,16 @@ proc extract {name} {
   global rules flow_dir
   extract_parasitics -ext_model_file $rules
   write_spef $flow_dir/$name.spef
-  read_spef -corner slow $flow_dir/$name.spef
-  read_spef -corner fast $flow_dir/$name.spef
+
+  # The rules are nominal only. Sign-off scales their capacitance by 1.12 at
+  # the slow corner and by 0.88 at the fast one, and so does this stage.
+  # Each adjust_rc scales the extracted values, not the last adjusted ones.
+  adjust_rc -gndc_factor 1.12 -cc_factor 1.12
+  write_spef $flow_dir/${name}_slow.spef
+  adjust_rc -gndc_factor 0.88 -cc_factor 0.88
+  write_spef $flow_dir/${name}_fast.spef
+  read_spef -corner slow $flow_dir/${name}_slow.spef
+  read_spef -corner fast $flow_dir/${name}_fast.spef
 }
 
 set clock_slew_limit 0.150
@@ -45,6 +53,24 @@ proc clock_pins_over {limit} {
     if {$slew > $limit} { lappend over [list [get_full_name $pin] $slew $pin] }
   }
   return $over
+}
+
+proc sram_output_loads {} {
+  set loads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      utl::redirectStringBegin
+      report_net -digits 5 [[$iterm getNet] getName]
+      set text [utl::redirectStringEnd]
+      if {![regexp {Total capacitance: *([0-9.]+)(-([0-9.]+))?} $text line low dash high]} {
+        error "no total capacitance for [$iterm getName]"
+      }
+      lappend loads [list [$iterm getName] [expr {max($low, $high eq "" ? 0 : $high) * 1000.0}]]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $loads]
 }
 
 proc summary {title} {
@@ -66,6 +92,10 @@ proc summary {title} {
   lappend lines "hold endpoints below 0 $hold_misses"
   lappend lines "capacitance violations [sta::max_capacitance_violation_count]"
   lappend lines "slew violations [sta::max_slew_violation_count]"
+  lappend lines "SRAM output pins, ten largest loads at slow (fF)"
+  foreach entry [lrange [sram_output_loads] 0 9] {
+    lappend lines [format "  %-64s %6.2f" {*}$entry]
+  }
   set over [clock_pins_over $clock_slew_limit]
   lappend lines "clock pins over [expr {int($clock_slew_limit * 1000)}] ps at slow [llength $over]"
   foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 9] {
@@ -115,73 +145,85 @@ foreach group $groups {
 puts "clock pin buffers $clock_buffers"
 
 # electrical and hold repair
-# The whole block is routed again afterwards, which moved one SRAM read-data
-# load from under its 64 fF limit to 70 fF in the trial, so the capacitance
-# margin is wide.
-repair_design -cap_margin 30 -slew_margin 20
-repair_timing -hold -hold_margin 0.03 -verbose
+# Each round repairs on the extracted wiring, legalizes the new and resized
+# cells only, and routes the whole block again. Routing again moves wires,
+# so a second round follows when the new extraction still shows a miss.
+proc repair_round {round} {
+  global block master_of report_dir flow_dir
+  repair_design -cap_margin 30 -slew_margin 20
+  repair_timing -hold -hold_margin 0.03 -verbose
 
-# legalize the new and resized cells only
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists master_of($name)] && $master_of($name) eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-  } else {
-    lappend touched $inst
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists master_of($name)] && $master_of($name) eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    } else {
+      lappend touched $inst
+    }
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
-}
-if {[catch {check_placement -verbose} result]} {
-  error "illegal placement: $result"
-}
-global_connect
-puts "new or resized cells [llength $touched]"
-
-# route again
-# An incremental detailed route on the database read back from disk fails.
-# It stops with DRT-1010 (a non-orthogonal wire) on the router's own wires to
-# the SRAM pins, which are off the track grid, and with those nets routed
-# again it left 283,402 markers after its first pass. Every signal and clock
-# wire is therefore removed, and the detailed router starts again from the
-# global routes, which are kept but for the nets that changed.
-set touched_nets {}
-foreach inst $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend touched_nets [$net getName] }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
   }
-}
-set touched_nets [lsort -unique $touched_nets]
-puts "nets with new or moved pins [llength $touched_nets]"
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-}
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-detailed_route -output_drc $report_dir/eco_drc.rpt -output_maze $flow_dir/eco_maze.log \
-  -drc_report_iter_step 5 -verbose 1
-if {[repair_antennas]} {
-  detailed_route -output_drc $report_dir/eco_drc.rpt -output_maze $flow_dir/eco_maze.log -verbose 1
-}
-check_antennas -report_file $report_dir/eco_antennas.txt
-if {![design_is_routed]} {
-  error "unrouted nets remain"
+  if {[catch {check_placement -verbose} result]} {
+    error "illegal placement: $result"
+  }
+  global_connect
+
+  # An incremental detailed route on the database read back from disk
+  # stops with DRT-1010 (a non-orthogonal wire) on the router's own wires to
+  # the SRAM pins, which are off the track grid, and with those nets routed
+  # again it left 283,402 markers after its first pass. Every signal and
+  # clock wire is therefore removed, and the detailed router starts again
+  # from the global routes, which are kept but for the nets that changed.
+  set touched_nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend touched_nets [$net getName] }
+    }
+  }
+  set touched_nets [lsort -unique $touched_nets]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_$round.rpt
+  detailed_route -output_drc $report_dir/eco_drc_$round.rpt -output_maze $flow_dir/eco_maze.log \
+    -drc_report_iter_step 5 -verbose 1
+  if {[repair_antennas]} {
+    detailed_route -output_drc $report_dir/eco_drc_$round.rpt -output_maze $flow_dir/eco_maze.log -verbose 1
+  }
+  check_antennas -report_file $report_dir/eco_antennas.txt
+  if {![design_is_routed]} {
+    error "unrouted nets remain"
+  }
+  return [list "round $round: new or resized cells [llength $touched]" \
+    "round $round: nets with new or moved pins [llength $touched_nets]"]
 }
 
-# The database is written before the extraction, which drops the router's
+# The database is written before each extraction, which drops the router's
 # patches from the wires.
+set lines [repair_round 1]
 write_db $flow_dir/8_eco.odb
 extract 8_eco_after
-set after [summary "after the ECO"]
+set after [summary "after the ECO, round 1"]
 puts $after
+set misses [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count] \
+  + [llength [find_timing_paths -path_delay min -group_path_count 1 -slack_max 0.0]]}]
+if {$misses} {
+  global_route -start_incremental
+  lappend lines $after {*}[repair_round 2]
+  write_db $flow_dir/8_eco.odb
+  extract 8_eco_after
+  set after [summary "after the ECO, round 2"]
+  puts $after
+}
+
 set report [open $report_dir/eco.txt w]
 puts $report $before
 puts $report "clock pin buffers $clock_buffers"
-puts $report "new or resized cells [llength $touched]"
-puts $report "nets with new or moved pins [llength $touched_nets]"
+puts $report [join $lines \n]
 puts $report $after
 close $report

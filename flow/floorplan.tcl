@@ -4,8 +4,6 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # targets
-set utilization 0.46
-set aspect 5.0
 set channel 40.0
 set pin_gap 120.0
 set north_row {*u_nco_table0* *u_overlap_buffer* *u_fft_delay128* *u_history_bank0* *u_history_bank1* *u_history_bank2* *u_history_bank3*}
@@ -57,11 +55,18 @@ foreach row {north south} {
 }
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {sqrt($core_area / $aspect)}]
-set width [expr {max($aspect * $height, $row_need)}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($height / $row_height) * $row_height}]
+# The outline is fixed since the RTL freeze. It is the outline of the make
+# signoff run of commit 32e2104 (runs/08_make_signoff.rst): a core of 9,535
+# sites by 243 rows (4,576.80 x 918.54 um) inside a die of 4,596.96 x
+# 941.22 um (4,326,751 um2), sized then from the netlist's area at 46%
+# utilization and aspect 5.0. The ECOs build on the same outline, so a
+# netlist change no longer moves it; flow/check_floorplan.tcl measures the
+# utilization against it.
+set width [expr {9535 * $site_width}]
+set height [expr {243 * $row_height}]
+if {$width < $row_need} {
+  error "the fixed core width $width um is below the $row_need um that the macro rows need"
+}
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set core [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]

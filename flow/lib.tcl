@@ -46,7 +46,24 @@ if {[info exists netlist]} {
 }
 
 # parasitics
+# The platform's values are nominal. Sign-off scales the kit's nominal
+# capacitance by 1.12 at the slow corner and by 0.88 at the fast one, so the
+# estimates of every stage scale it the same way.
 source $platform/setRC.tcl
+set rc_layers {
+  Metal1 8.54576E-03 1e-10
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
+}
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  foreach {layer resistance capacitance} $rc_layers {
+    set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+  }
+  set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $factor}]
+  set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $factor}]
+}
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 

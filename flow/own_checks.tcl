@@ -6,9 +6,12 @@ set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_constraints constraints/lanciano_ddc_func.sdc
-if {![file exists $spef]} { error "no parasitics: $spef" }
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# the ECO stage's extraction, scaled for each corner as sign-off scales it
+foreach corner {slow fast} {
+  set file [regsub {\.spef$} $spef _$corner.spef]
+  if {![file exists $file]} { error "no parasitics: $file" }
+  read_spef -corner $corner $file
+}
 
 set failures 0
 proc verdict {ok text} {

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: flow/scan_flush.sh DATABASE FOLDER [CHAIN POSITION]
 # With CHAIN and POSITION, the flop at that position takes its scan data from
-# two places up the chain, so the chain loses one flop.
+# two places up the chain, so the chain loses one flop. SCAN_CHAINS names
+# another chain list than the base's, such as an ECO's.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,7 +10,7 @@ database=$1
 work=$2
 broken_chain=${3:-}
 broken_position=${4:-}
-chains=build/flow/scan_chains.txt
+chains=${SCAN_CHAINS:-build/flow/scan_chains.txt}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 threads=$(( ${NUM_THREADS:-4} < 4 ? ${NUM_THREADS:-4} : 4 ))
 

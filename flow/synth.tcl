@@ -2,7 +2,7 @@ yosys -import
 
 set top lanciano_ddc
 set rtl_list [expr {[info exists ::env(RTL_LIST)] ? $::env(RTL_LIST) : "flow/rtl.f"}]
-set out build/flow/synth
+set out [expr {[info exists ::env(SYNTH_OUT)] ? $::env(SYNTH_OUT) : "build/flow/synth"}]
 file mkdir $out
 
 # libraries

@@ -93,13 +93,26 @@ module overlap_buffer #(
 
   // sample buffer
   // The macro has 256 words whatever N is, and only the lowest N are used.
+  // Its clock comes from a gate of its own with the trigger path's enable,
+  // so that the clock tree can take the macro's clock from a branch early
+  // enough for it to lead its pin registers (the macro's clock lead in the
+  // specification's clock-tree targets). On the shared trigger_clk no branch
+  // in reach was early enough.
   logic [31:0] buffer_data;
+  logic        buffer_clk;
+
+  clock_gate u_buffer_clock_gate (
+    .clk      (clk),
+    .enable   (trigger_run | ~rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(buffer_clk)
+  );
 
   sram_2p #(
     .WORDS(256),
     .BITS (32)
   ) u_overlap_buffer (
-    .clk          (trigger_clk),
+    .clk          (buffer_clk),
     .write_enable (write_enable),
     .write_address(8'(write_address)),
     .write_data   (write_data),

@@ -73,3 +73,8 @@ min = 0
 figure = "trigger_latency_margin_cycles"
 value = "2 * bench_fft_points + 48 - bench_trigger_latency_cycles"
 min = 0
+
+[[goal]]
+figure = "die_area_um2"
+min = 4320000
+max = 4330000
