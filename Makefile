@@ -78,7 +78,7 @@ $(FLOW)/reports/place.png: $(FLOW)/5_dpl.odb flow/picture.py
 
 # targets
 .PHONY: synth floorplan place picture ci-flow check-floorplan check-floorplan-placed check-floorplan-fault clean-flow FORCE \
-  model model-check bench signoff-function signoff-early ci signoff
+  model model-check bench signoff-function signoff-function-eco signoff-early ci signoff
 synth: $(FLOW)/synth/lanciano_ddc.v
 floorplan: $(FLOW)/3_pdn.odb
 place: $(FLOW)/5_dpl.odb check-floorplan-placed picture
@@ -107,8 +107,9 @@ check-floorplan-fault: $(FLOW)/4_scan.odb $(FLOW)/2_floorplan.odb
 ci-flow: check-floorplan check-floorplan-fault
 
 # model, bench and sign-off
+# The goals need the layout's die area, so make signoff judges them.
 SIGNOFF_CONFIG := signoff/lanciano_ddc.toml
-FUNCTION_CHECKS := lock,design,bench,coverage,mutants,goals
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 model:
 	$(MAKE) -C model model
@@ -126,7 +127,12 @@ signoff-function:
 signoff-early: $(FLOW)/4_scan.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_scan.odb --out build/signoff/early
 
-ci: model-check signoff-function ci-flow signoff-early
+# the ECO copies' function checks, each on its own patched sources
+signoff-function-eco: eco-a-src eco-ab-src
+	signoff run signoff/lanciano_ddc_eco_a.toml --only design,bench,coverage,mutants --out build/signoff/function_eco_a
+	signoff run signoff/lanciano_ddc_eco_ab.toml --only design,bench,coverage,mutants --out build/signoff/function_eco_ab
+
+ci: model-check signoff-function signoff-function-eco ci-flow signoff-early
 
 # Everything from the RTL to the GDS, the whole sign-off run with its record,
 # and the project's own checks. It takes hours; its failures are the next work.
@@ -153,8 +159,10 @@ FORCE:
 # clock tree, routing and GDS
 $(STAMPS)/cts.md5: $(FLOW)/5_dpl.odb FORCE
 	@$(call stamp,flow/cts.tcl flow/clock_taps.tcl $(COMMON) $(SDC_FUNC) $<)
-$(STAMPS)/grt.md5: $(FLOW)/6_cts.odb FORCE
-	@$(call stamp,flow/global_route.tcl flow/clock_taps.tcl $(COMMON) $(SDC_FUNC) $<)
+$(STAMPS)/clock.md5: $(FLOW)/6_cts.odb FORCE
+	@$(call stamp,flow/clock_route.tcl flow/clock_taps.tcl $(COMMON) $(SDC_FUNC) $<)
+$(STAMPS)/grt.md5: $(FLOW)/7_clock.odb FORCE
+	@$(call stamp,flow/global_route.tcl $(COMMON) $(SDC_FUNC) $<)
 $(STAMPS)/route.md5: $(FLOW)/7_grt.odb FORCE
 	@$(call stamp,flow/detail_route.tcl $(COMMON) $(SDC_FUNC) $<)
 $(STAMPS)/eco.md5: $(FLOW)/8_route.odb FORCE
@@ -165,6 +173,10 @@ $(STAMPS)/final.md5: $(FLOW)/8_eco.odb FORCE
 $(FLOW)/6_cts.odb: $(STAMPS)/cts.md5
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/6_cts.log 2>&1 || { tail -n 20 $(LOGS)/6_cts.log; exit 1; }
 	@head -n 3 $(FLOW)/reports/cts_timing.txt
+
+$(FLOW)/7_clock.odb: $(STAMPS)/clock.md5
+	$(OPENROAD) flow/clock_route.tcl > $(LOGS)/7_clock.log 2>&1 || { tail -n 20 $(LOGS)/7_clock.log; exit 1; }
+	@tail -n 5 $(FLOW)/reports/grt_clock.txt
 
 $(FLOW)/7_grt.odb: $(STAMPS)/grt.md5
 	$(OPENROAD) flow/global_route.tcl > $(LOGS)/7_grt.log 2>&1 || { tail -n 20 $(LOGS)/7_grt.log; exit 1; }

@@ -27,6 +27,11 @@ Outline and layers
 
 The long edges face the neighbouring blocks. No signal of the block uses TopMetal1 or TopMetal2, so the chip can route over the block on TopMetal2.
 
+Pin order
+=========
+
+The position of every signal pin is given in ``doc/pin_order.csv``, so that both copies of the block can be placed and connected identically. The file holds one row per port, sorted by edge (west, north, east, south) and then by the order along the edge. The order counts from south to north on the west and east edges, and from west to east on the north and south edges. The columns are the port name, the edge, the order, the pin centre x and y in um from the block's lower-left corner, the layer, the direction and the interface (adc, xtrig, seg_axis, pkt_axis, scan, clock or reset). ``flow/pin_order.tcl`` writes the file from the pin database of the flow (``make pin-order``). ``make check-pin-order`` fails when any row of a later database, by default the final one, differs from it, and ``make check-pin-order-fault`` shows that the check rejects a copy in which the pins of adc_data[3] and adc_data[4] are swapped.
+
 Power
 =====
 

@@ -11,7 +11,7 @@ Sizing parameter
 
 The FFT length N is the sizing parameter. It is 128 (``LOG2N = 7``). The plan set it at 256, to be moved to 128 or 512 after the first synthesis if that came nearer the planned size. The first synthesis gave 43,721 logic cells at N = 256 and 41,879 at N = 128, so N is 128 (``runs/``, first synthesis). All figures below are for N = 128. Every memory keeps its 256-word macro. The overlap buffer and the window and mask tables use addresses 0 to 127, and the FFT's two delay-line macros hold 64 and 32 words.
 
-The planned size is 42,000 logic cells (buffers and tie cells aside). ``make own-checks`` fails when synthesis gives a count more than 10% away from it.
+The planned size is 42,000 logic cells (buffers and tie cells aside). ``make own-checks`` fails when synthesis gives a count more than 10% away from it. The sign-off limits carry a separate ceiling of 64,000 cells, twice the requirements' first estimate of about 32,000, of which the sign-off size check allows 1.5 times. That ceiling bounds the netlist and is not the plan, so the plan's 42,000 is held only by the own check.
 
 Clocking and reset
 ==================
@@ -226,7 +226,7 @@ Framing survives a reset of either domain. The clk_acq packet port stage keeps a
 Clock gating
 ============
 
-Clock gates are sg13g2_slgcp_1 cells behind the clock_gate wrapper, with the test enable on scan_en. They gate the trigger path while trigger_run is 0, the window and mask tables as described above, and register groups by their write enables. The NCO tables are enabled only while the DDC runs or a table write is pending.
+Clock gates are sg13g2_slgcp_1 cells behind the clock_gate wrapper, with the test enable on scan_en. They gate the trigger path while trigger_run is 0, the window and mask tables as described above, and register groups by their write enables. The overlap buffer's macro takes the trigger path's enable through a gate of its own. The NCO tables are enabled only while the DDC runs or a table write is pending.
 
 Floorplan
 =========
@@ -298,9 +298,11 @@ West pins (adc_data, adc_valid) and east pins (the link, clk_acq, rst_acq_n) sta
 Clock tree
 ==========
 
-The clk pin stands at the centre of the north edge, so the trunk runs about 2.2 mm each way along the centre band rather than 4.4 mm from one end. This halves the insertion delay and the on-chip variation on uncommon clock paths. Leaves drive at most 8 sinks (the kit's fanout limit), and at most 6 in the trigger and halfband2 output regions, so that an ECO flop can join an existing leaf.
+The clk pin stands at the centre of the north edge, so the trunk runs about 2.2 mm each way along the centre band rather than 4.4 mm from one end. This halves the insertion delay and the on-chip variation on uncommon clock paths. Leaves drive at most 6 sinks, below the kit's fanout limit of 8, so that a flop added by an ECO can join an existing leaf near it.
 
-Hold at the SRAM inputs binds at the slow corner (0.89 ns on the 512 x 32 address and data pins, 1.02 ns on the two-port data pins) as well as at the fast one (about 0.37 ns). Each macro's clock pin is therefore tapped from the branch that clocks its pin registers, a few levels above the register leaves, for a lead of about 1.0 ns at the slow corner and 0.5 ns at the fast one, with a short uncommon path (DR-6). The lead also adds to the read-data margin, and the input setup paths have more than 5 ns to spare. Inputs that still miss hold are repaired with delay cells, budgeted at up to 650 cells. The clk_acq tree is local to the east end.
+On this strip the tree builder leaves some upper-level nets over 1 mm long, and the leaves at their far ends arrive up to 0.9 ns after the others. Gated branches arrive up to 0.3 ns late. Each leaf buffer and clock gate whose registers arrive more than 0.08 ns off the mean of its clock is therefore moved to a tree net within 400 um whose arrival makes up the difference. This runs in rounds of at most 60 moves, each measured before the next, once on placement estimates after the tree is built and again on global-route parasitics.
+
+Hold at the SRAM inputs binds at the slow corner (0.89 ns on the 512 x 32 address and data pins, 1.02 ns on the two-port data pins) as well as at the fast one (about 0.37 ns). Each macro's clock pin is therefore tapped from the branch that clocks its pin registers, a few levels above the register leaves, for a lead of about 1.0 ns at the slow corner and 0.5 ns at the fast one, with a short uncommon path (DR-6). The taps are aimed on placement estimates after the tree is built and aimed again on global-route parasitics, where a tap more than 0.15 ns off the aim moves to a better net. The overlap buffer's macro has a clock gate of its own with the trigger path's enable, so that its tap can be taken high enough in the tree. The lead also adds to the read-data margin, and the input setup paths have more than 5 ns to spare. Inputs that still miss hold are repaired with delay cells, budgeted at up to 650 cells. The clk_acq tree is local to the east end.
 
 The trees are held to the targets below by the project's own script (``make own-checks``), on the final database with its extracted wiring. Arrivals are taken at the register clock pins, gated branches included, late at the slow corner and early at the fast one. Skew is the spread from the earliest to the latest register. A skew of 10% of the period keeps the hold repair inside the delay-cell budget, and a mean insertion delay of at most half the period leaves the chip's tree room to balance two copies of the block against its other loads.
 

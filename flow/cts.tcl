@@ -24,8 +24,9 @@ foreach sram [sram_sinks $block] {
 }
 
 # clock tree
-# Leaves are capped at 8 sinks by the fanout limit, which binds clocks too.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+# The fanout limit of 8 binds clocks too. Leaves take at most 6 sinks, so
+# that a flop added by an ECO can join an existing leaf near it.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 6 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 set_propagated_clock [all_clocks]

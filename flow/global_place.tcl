@@ -96,6 +96,40 @@ set high [expr {[llength $xs] * 9 / 10}]
 lappend eco_boxes halfband2_output [list [expr {[lindex $xs $low] - 20000}] [expr {[lindex $ys $low] - 20000}] \
   [expr {[lindex $xs $high] + 20000}] [expr {[lindex $ys $high] + 20000}]] 90
 
+# history read registers
+# Each history bank's read-data pins feed only the pin registers of the
+# read mux, which stands beside the middle banks. The placer pulls those
+# registers toward the mux, up to 900 um from the outer banks' pins, so that
+# the pins drive long nets near their 64 fF limit. The registers go beside
+# their pins, just outside the pin edge, and stay fixed through the
+# timing-driven pass, which then buffers the register outputs instead.
+set read_registers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match u_history.u_history_bank* [$inst getName]]} continue
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMin] - [$outline yMin] < [$outline yMax] - [$box yMax]} {
+      set y [expr {[$outline yMin] - 12000}]
+    } else {
+      set y [expr {[$outline yMax] + 8000}]
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D" && ![[$register getMaster] isBlock]} {
+        $register setLocation $x $y
+        $register setPlacementStatus FIRM
+        lappend read_registers $register
+      }
+    }
+  }
+}
+if {[llength $read_registers] != 256} {
+  error "[llength $read_registers] history read registers found, 256 expected"
+}
+
 set first_pass {}
 foreach {group box usable} $eco_boxes {
   lappend first_pass [region_density $block $box]
@@ -110,6 +144,9 @@ foreach {group box usable} $eco_boxes {
 global_placement -timing_driven -density 0.55
 foreach blockage $eco_blockages {
   odb::dbBlockage_destroy $blockage
+}
+foreach register $read_registers {
+  $register setPlacementStatus PLACED
 }
 
 # Density inside the box and around it, and the ratio of free area inside to

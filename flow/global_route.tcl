@@ -1,4 +1,4 @@
-set checkpoint build/flow/6_cts.odb
+set checkpoint build/flow/7_clock.odb
 source flow/lib.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -84,62 +84,6 @@ puts $report "overflow after first route $overflow"
 puts $report $table
 close $report
 estimate_parasitics -global_routing
-
-# SRAM clock taps on global-route parasitics
-# The tree stage aims the taps on placement estimates, which read the
-# register arrivals later than extraction does. A tap whose lead at slow is
-# more than 0.15 ns off the 1.0 ns aim moves to the net nearest the aim on
-# these parasitics, and its nets are routed again.
-source flow/clock_taps.tcl
-set lead 1.0
-set lead_window 0.15
-set reach [expr {600 * $micron}]
-set taps_before {}
-set taps {}
-set moves {}
-global_route -start_incremental
-foreach sram [sram_sinks $block] {
-  lassign $sram inst inputs clocks moved
-  set registers [pin_registers $inputs]
-  set tap [[lindex $moved 0] getNet]
-  lappend taps_before [list $inst $registers $clocks [$tap getName]]
-  if {[llength $registers] && abs([sram_lead $registers [lindex $clocks 0]] - $lead) > $lead_window} {
-    set offset [expr {[pin_arrival [lindex $clocks 0]] - [pin_arrival [lindex $moved 0]]}]
-    set target [expr {[mean [lmap register $registers {pin_arrival [$register findITerm CLK]}]] - $lead - $offset}]
-    set new_tap [best_tap [tree_root $tap] $moved $target $reach]
-    if {$new_tap ne $tap} {
-      foreach iterm $moved {
-        $iterm disconnect
-        $iterm connect $new_tap
-      }
-      lappend moves "[$inst getName] [$tap getName] -> [$new_tap getName]"
-      set tap $new_tap
-    }
-  }
-  lappend taps [list $inst $registers $clocks [$tap getName]]
-}
-global_route -end_incremental -congestion_report_file $report_dir/congestion_taps.rpt
-estimate_parasitics -global_routing
-
-# leaf balancing on global-route parasitics, as at the tree stage
-set balance_before [insertion_table]
-set balance_moves {}
-for {set round 1} {$round <= 3} {incr round} {
-  global_route -start_incremental
-  set moves [balance_leaves $block 0.08 [expr {400 * $micron}] 60]
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_balance.rpt
-  estimate_parasitics -global_routing
-  lappend balance_moves {*}$moves
-  if {![llength $moves]} break
-}
-set report [open $report_dir/grt_sram_lead.txt w]
-puts $report "before\n[lead_table $taps_before]"
-puts $report "moved\n[join $moves \n]"
-puts $report "after\n[lead_table $taps]"
-puts $report "clock arrivals before leaf balancing\n$balance_before"
-puts $report "leaf balancing moves [llength $balance_moves]\n[join $balance_moves \n]"
-puts $report "clock arrivals after leaf balancing\n[insertion_table]"
-close $report
 
 utl::redirectFileBegin $report_dir/grt_before_repair.txt
 report_worst_slack -max

@@ -59,7 +59,7 @@ The project needs the `signoff` command installed on the machine (version 1.6 or
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
-`.ci/run` is the test command: it runs the four steps of `make ci` (`model-check`, `signoff-function`, `ci-flow`, `signoff-early`) in turn, in about 15 minutes on 8 threads. Together they run the model's self-checks, `signoff run signoff/lanciano_ddc.toml --only lock,design,bench,coverage,mutants,goals`, the flow through global placement and scan stitching with its own checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check `flow/check_floorplan.tcl` together with the bad input it must reject, and `signoff run --early` on the placed database.
+`.ci/run` is the test command: it runs the four steps of `make ci` (`model-check`, `signoff-function`, `ci-flow`, `signoff-early`) in turn, in about 15 minutes on 8 threads. Together they run the model's self-checks, `signoff run signoff/lanciano_ddc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching with its own checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check `flow/check_floorplan.tcl` together with the bad input it must reject, and `signoff run --early` on the placed database.
 
 ## Layout of the repository
 
