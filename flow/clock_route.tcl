@@ -37,15 +37,19 @@ set balance_after [insertion_table]
 
 # SRAM clock taps on global-route parasitics
 # The tree stage aims the taps on placement estimates, which read the
-# register arrivals later than extraction does. A tap whose lead at slow is
-# more than 0.15 ns off the 1.0 ns aim moves to the net nearest the aim on
-# these parasitics, and its nets are routed again. The aim counts the delay
+# register arrivals later than extraction does. A tap whose lead is more than
+# 0.15 ns off the 1.0 ns aim at slow, or outside 0.35 to 0.65 ns at fast,
+# moves to the net nearest both aims on these parasitics, and its nets are
+# routed again. The aim counts the delay
 # from the old net's driver to the macro's clock pin, gate and wire, once
 # more on the new net, and later passes correct what that misses. The first
 # pass looks for nets within 600 um of the pin; at the east end of the
 # history no net that near is early enough, so later passes look 1.2 mm out.
 set lead 1.0
 set lead_window 0.15
+set fast_lead_aim 0.5
+set fast_band_low 0.35
+set fast_band_high 0.65
 set taps {}
 set tap_moves {}
 foreach sram [sram_sinks $block] {
@@ -62,10 +66,18 @@ foreach reach_um {600 1200 1200} {
     lassign $sram inst inputs clocks moved
     set registers [pin_registers $inputs]
     set tap [[lindex $moved 0] getNet]
-    if {[llength $registers] && abs([sram_lead $registers [lindex $clocks 0]] - $lead) > $lead_window} {
+    if {![llength $registers]} {
+      lappend taps [list $inst $registers $clocks [$tap getName]]
+      continue
+    }
+    set slow_lead [sram_lead $registers [lindex $clocks 0]]
+    set fast_lead [sram_lead $registers [lindex $clocks 0] min]
+    if {abs($slow_lead - $lead) > $lead_window || $fast_lead < $fast_band_low || $fast_lead > $fast_band_high} {
       set offset [expr {[pin_arrival [lindex $clocks 0]] - [net_arrival $tap]}]
+      set fast_offset [expr {[pin_arrival [lindex $clocks 0] min] - [net_arrival $tap min]}]
       set target [expr {[mean [lmap register $registers {pin_arrival [$register findITerm CLK]}]] - $lead - $offset}]
-      set new_tap [best_tap [tree_root $tap] $moved $target $reach]
+      set fast_target [expr {[mean [lmap register $registers {pin_arrival [$register findITerm CLK] min}]] - $fast_lead_aim - $fast_offset}]
+      set new_tap [best_tap [tree_root $tap] $moved $target $reach $fast_target]
       if {$new_tap ne $tap} {
         foreach iterm $moved {
           $iterm disconnect

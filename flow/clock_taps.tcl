@@ -82,10 +82,10 @@ proc tree_root {net} {
   }
 }
 
-proc net_arrival {net} {
+proc net_arrival {net {type max}} {
   set driver [driver_of $net]
   if {$driver eq "NULL"} { return 0.0 }
-  return [get_property [get_pins [$driver getName]] arrival_max_rise]
+  return [get_property [get_pins [$driver getName]] arrival_${type}_rise]
 }
 proc net_distance {net iterm} {
   set driver [driver_of $net]
@@ -101,9 +101,11 @@ proc net_distance {net iterm} {
 
 # tap choice
 # The tap is the buffered net below the root whose arrival is nearest to the
-# target, among the nets driven within reach of the moving pin. A net with no
-# room left under the fanout limit of 8 is passed over.
-proc best_tap {root moved target reach} {
+# target, among the nets driven within reach of the moving pin. With a fast
+# target too, the distance from each target counts against the width of its
+# lead band (0.6 ns at slow, 0.4 ns at fast). A net with no room left under
+# the fanout limit of 8 is passed over.
+proc best_tap {root moved target reach {fast_target ""}} {
   set best {}
   set tap $root
   foreach net [subtree $root] {
@@ -113,7 +115,13 @@ proc best_tap {root moved target reach} {
     }
     if {$loads + [llength $moved] > 8} continue
     set distance [net_distance $net [lindex $moved 0]]
-    set score [expr {$distance > $reach ? 1e6 + $distance : abs([net_arrival $net] - $target)}]
+    if {$distance > $reach} {
+      set score [expr {1e6 + $distance}]
+    } elseif {$fast_target eq ""} {
+      set score [expr {abs([net_arrival $net] - $target)}]
+    } else {
+      set score [expr {abs([net_arrival $net] - $target) / 0.6 + abs([net_arrival $net min] - $fast_target) / 0.4}]
+    }
     if {$best eq "" || $score < $best} {
       set best $score
       set tap $net
