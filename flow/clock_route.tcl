@@ -103,4 +103,8 @@ puts $report "SRAM leads after\n[lead_table $taps]"
 puts $report [insertion_table]
 close $report
 
+# The global routes go, so that the next stage routes every net afresh.
+foreach net [$block getNets] {
+  $net clearGuides
+}
 write_db $flow_dir/7_clock.odb
