@@ -27,6 +27,11 @@ Outline and layers
 
 The long edges face the neighbouring blocks. No signal of the block uses TopMetal1 or TopMetal2, so the chip can route over the block on TopMetal2.
 
+Orientation
+-----------
+
+Both copies must be placed in the orientation in which the block is delivered (R0, north up). A copy mirrored about the vertical axis would bring the ADC pins to the east edge and the link to the west, against the chip's floorplan. A copy mirrored about the horizontal axis would put clk, rst_n, xtrig_out and the scan ports on the south edge and reverse the order of the west and east pins. The pin order, the strap landings below and the clock insertion delays hold for R0 only.
+
 Pin order
 =========
 
@@ -59,6 +64,8 @@ The static drop is analysed with the supply fed only where the chip's straps lan
      - y = 150 um
 
 Each crossing of a strap with a TopMetal1 stripe of its own net is one feed point, which gives 300 points on VDD and 250 on VSS. ``flow/power_sources.tcl`` computes them from the grid into ``signoff/power_sources.toml``, and ``make check-power-sources`` fails when the committed points no longer match the grid.
+
+With the supply fed at those points, the static drop inside the block was 0.16% on VDD (1.87 mV) and 0.11% on VSS (1.29 mV) in the make signoff run of commit 32e2104 (``runs/``, make signoff), at the workload's power of 104.9 mW. Of the 3% allowed on each rail, the block uses about a twentieth and leaves the rest to the chip's grid above the strap landings, which the block's analysis does not include.
 
 Clocks
 ======
@@ -121,12 +128,63 @@ Input and output budgets are given against the mean clock arrival at the registe
 
 rst_n and rst_acq_n are asynchronous. Each is released inside the block through the reset synchronizer of its domain, so the chip can release them at any time.
 
-Test
-====
+Reset and test
+==============
 
-The scan ports (scan_en, scan_mode, scan_in[7:0], scan_out[7:0]) must be held at 0 in functional mode. In shift mode both clocks run at 50 MHz, and chain 7 is clocked by clk_acq, the others by clk. The chain lengths are written by the flow to ``build/flow/scan_chains.txt``.
+rst_n and rst_acq_n may be asserted at any time. Each is released inside the block through the reset synchronizer of its domain, so the chip may also release them at any time.
+
+The scan ports (scan_en, scan_mode, scan_in[7:0], scan_out[7:0]) must be held at 0 in functional mode. In shift mode scan_en and scan_mode are 1, both clocks run at 50 MHz, the reset synchronizers are bypassed and every clock gate is open. Chain 7 is clocked by clk_acq and the others by clk. The flow writes the chain order to ``build/flow/scan_chains.txt`` (954 or 955 flops on each clk chain and 441 on the clk_acq chain in the make signoff run of commit 32e2104), and ``make scan-flush`` shifts a pattern through every chain of the final netlist.
+
+What the block does not carry
+=============================
+
+- TopMetal2: the chip's straps run there, and nothing of the block does.
+- Metal fill: the block carries filler cells but no metal fill, and its DRC run does not check density. The chip's fill must meet the kit's density rules over the block.
+- Seal ring, pads and ESD: none.
+- The drop in the chip's grid above the strap landings (see Power).
+
+Databases and steppings
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Contents
+     - Stepping
+   * - base
+     - the design as specified
+     - first stepping
+   * - ECO A
+     - the base with trigger persistence (TRIGGER_CONTROL[5:4])
+     - first stepping, beside the base, until the firmware accepts it
+   * - ECO A+B
+     - ECO A with round-half-to-even at the decimator output
+     - B stepping only, because the north neighbour's calibration tables assume the base noise floor
+
+Each ECO is a script on the routed database before it, so the outline, pins and pin order, grid, macros and clock tree are the same in all three.
 
 Views
 =====
 
-``make views`` writes the hand-off views of the final database to ``build/views``: the GDS, an abstract LEF, the netlist without fill cells, the SPEF from the kit's OpenRCX rules, the SDC of the functional mode with the tree built, and a Liberty timing model for each of the slow, typical and fast corners. Each timing model is written in a session that holds only its own corner, and without the SDC's driving cell on the inputs, so that the clock port's arcs carry no outside cell. The SRAM views that these rest on are the kit's.
+``make views``, ``make views-eco-a`` and ``make views-eco-ab`` write the hand-off views of the base, ECO A and ECO A+B databases to ``build/views/base``, ``build/views/eco_a`` and ``build/views/eco_ab``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - lanciano_ddc.gds
+     - layout
+   * - lanciano_ddc.lef
+     - abstract
+   * - lanciano_ddc.v
+     - netlist without filler cells
+   * - lanciano_ddc_slow.spef, _typ.spef, _fast.spef
+     - parasitics from the kit's OpenRCX rules, with capacitance scaled by 1.12 at slow and 0.88 at fast
+   * - lanciano_ddc_slow.lib, _typ.lib, _fast.lib
+     - timing model of each corner
+   * - lanciano_ddc_func.sdc, _shift.sdc
+     - constraints of each mode with the tree built
+
+Each timing model and each SDC is written in a session of its own, so that corners and modes never mix, and the timing models without the SDC's driving cell on the inputs, so that the clock port's arcs carry no outside cell. The SRAM views that these rest on are the kit's.
