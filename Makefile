@@ -343,16 +343,30 @@ own-checks-fault: $(FLOW)/6_final.gds
 	  tail -n 20 $(LOGS)/own_checks_fault.log; echo "own checks failed, but not on cells, skew and lead"; exit 1; \
 	fi
 
-# hand-off views: GDS, abstract LEF, netlist, SPEF, SDC and a timing model
-# for each corner
-.PHONY: views
-views: $(FLOW)/6_final.gds
-	@mkdir -p build/views
-	$(OPENROAD) flow/views.tcl > $(LOGS)/views.log 2>&1 || { tail -n 20 $(LOGS)/views.log; exit 1; }
+# hand-off views: GDS, abstract LEF, netlist, SPEF and a timing model for
+# each corner, and the SDC of each mode, for the base, ECO A and ECO A+B
+.PHONY: views views-eco-a views-eco-ab
+VIEW_SESSIONS = \
+	$(OPENROAD) flow/views.tcl > $(1)/views.log 2>&1 || { tail -n 20 $(1)/views.log; exit 1; }; \
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner $(OPENROAD) flow/views_liberty.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/views_$$corner.log; exit 1; }; \
-	done
-	@ls build/views
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/views_liberty.tcl > $(1)/views_$$corner.log 2>&1 || { tail -n 20 $(1)/views_$$corner.log; exit 1; }; \
+	done; \
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl > $(1)/views_$$mode.log 2>&1 || { tail -n 20 $(1)/views_$$mode.log; exit 1; }; \
+	done; \
+	ls $(1)
+
+views: $(FLOW)/6_final.gds
+	@mkdir -p build/views/base
+	export VIEW_DB=$(FLOW)/6_final.odb VIEW_DIR=build/views/base; $(call VIEW_SESSIONS,build/views/base)
+
+views-eco-a: build/eco_a/flow/6_final.gds
+	@mkdir -p build/views/eco_a
+	export VIEW_DB=build/eco_a/flow/6_final.odb VIEW_DIR=build/views/eco_a; $(call VIEW_SESSIONS,build/views/eco_a)
+
+views-eco-ab: build/eco_ab/flow/6_final.gds
+	@mkdir -p build/views/eco_ab
+	export VIEW_DB=build/eco_ab/flow/6_final.odb VIEW_DIR=build/views/eco_ab; $(call VIEW_SESSIONS,build/views/eco_ab)
 
 # eco copies
 # Each copy holds the sources with its patches applied, and its design.json
@@ -412,3 +426,31 @@ eco-a: $(ECO_A)/flow/6_final.gds
 
 eco-a-scan-flush: $(ECO_A)/flow/6_final.gds
 	SCAN_CHAINS=$(ECO_A)/flow/scan_chains.txt flow/scan_flush.sh $(ECO_A)/flow/6_final.odb $(ECO_A)/scan_flush
+
+# eco B layout
+# The rounding is mapped on its own from the patched halfband2 and
+# flow/eco_b.tcl adds it to the routed ECO A database. The A+B netlist is
+# what sign-off proves the result against.
+ECO_AB := build/eco_ab
+ECO_AB_STAMPS := $(ECO_AB)/stamps
+ECO_AB_LOGS := $(ECO_AB)/logs
+ECO_AB_RTL_FILES = $(wildcard $(shell cat $(ECO_AB)/rtl.f 2>/dev/null)) $(wildcard $(ECO_AB)/src/rtl/*.svh $(ECO_AB)/src/rtl/*.vh)
+eco_ab_stamp = mkdir -p $(ECO_AB_STAMPS) $(ECO_AB_LOGS); md5sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_AB_STAMPS)/synth.md5: $(ECO_AB)/design.json FORCE
+	@$(call eco_ab_stamp,flow/synth.tcl $(ECO_AB)/rtl.f $(ECO_AB_RTL_FILES))
+$(ECO_AB_STAMPS)/layout.md5: $(ECO_AB)/design.json $(ECO_A)/flow/6_final.gds FORCE
+	@$(call eco_ab_stamp,flow/eco_b.tcl flow/eco_b_logic.tcl flow/eco.tcl flow/stream.py $(COMMON) $(SDC_FUNC) $(ECO_AB)/src/rtl/halfband2.sv $(ECO_A)/flow/6_final.odb)
+
+$(ECO_AB)/synth/lanciano_ddc.v: $(ECO_AB_STAMPS)/synth.md5
+	SYNTH_OUT=$(ECO_AB)/synth RTL_LIST=$(ECO_AB)/rtl.f yosys -q -l $(ECO_AB_LOGS)/1_synth.log -c flow/synth.tcl > /dev/null \
+	  || { tail -n 20 $(ECO_AB_LOGS)/1_synth.log; exit 1; }
+	@cat $(ECO_AB)/synth/cells.txt
+
+$(ECO_AB)/flow/6_final.gds: $(ECO_AB_STAMPS)/layout.md5
+	$(OPENROAD) flow/eco_b.tcl > $(ECO_AB_LOGS)/eco_b.log 2>&1 || { tail -n 20 $(ECO_AB_LOGS)/eco_b.log; exit 1; }
+	@sed -n '2,8p' $(ECO_AB)/flow/reports/eco_b.txt
+
+.PHONY: eco-ab-synth eco-ab
+eco-ab-synth: $(ECO_AB)/synth/lanciano_ddc.v
+eco-ab: $(ECO_AB)/flow/6_final.gds
