@@ -1,7 +1,7 @@
 Closure: causes of the open items and their fixes
 =================================================
 
-The make signoff run of commit 32e2104 (runs, make signoff) left one capacitance miss open, four SRAM clock leads short, a clk skew of 0.851 ns against 0.870, and a worst setup slack of +0.135 ns. Each was traced to its cause on development runs of the flow, built in copies of the working tree with their own ``build/`` folders on 6 or 8 threads. This record gives the causes, the fixes now in the flow and the figures of those runs. The fixes have not yet been through one ``make signoff`` from a clean checkout.
+The make signoff run of commit 32e2104 (runs, make signoff) left one capacitance miss open, four SRAM clock leads short, a clk skew of 0.851 ns against 0.870, and a worst setup slack of +0.135 ns. Each was traced to its cause on development runs of the flow, built in copies of the working tree with their own ``build/`` folders on 6 or 8 threads. This record gives the causes, the fixes now in the flow and the figures of those runs. The fixes have not yet been through one ``make signoff`` from a clean checkout, which is what signs the base off.
 
 The outline is now fixed in ``flow/floorplan.tcl`` at the make signoff run's die of 4,596.96 x 941.22 um (4,326,751 um2) around a core of 4,576.80 x 918.54 um, and the locked limits carry it as the goal die_area_um2.
 
@@ -98,6 +98,62 @@ Setup room for ECO B
 --------------------
 
 ECO B adds its rounding after halfband2's output registers (``u_halfband2.sample_*``, ``guard_*``, ``sticky_*``), so it lengthens the paths from those registers to the overlap buffer and history write registers, not halfband2's last adder stage. On the development tree (placement estimates) the 145 paths from the output registers have at least 4.517 ns of slack at slow (worst: ``u_halfband2.sample_valid`` to ``u_history.bus_data[13]``). A synthesis of halfband2 with and without the patch, timed at slow without wires, gives 0.285 ns and 2.794 ns from the output registers to sample_data, so the increment and clamp add about 2.5 ns. The base leaves that room, so it is not changed for ECO B.
+
+Development run with every fix
+------------------------------
+
+The last development run took the committed flow of commit 162aa6c, with the functional SDC of that commit (before setup was cut from scan_en in the flow's branch), from global placement on, on 6 threads through the tree stage and on 8 from global route. Its 7_clock stage ran in a copy of the same folder with the script of commit f695c7b, and its database was copied in after its guides were cleared, as 7_clock now does itself. The own checks and a sign-off run of the timing and layout checks (``signoff run signoff/lanciano_ddc.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,placement,macros,grid,routing,antenna,power,ir,goals,size,structure``) judged its final database. DRC, LVS, equivalence, gate simulation and the function checks were not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - make signoff, 32e2104
+     - Development run
+   * - Placed WNS / TNS (ns, flow's estimate)
+     - 0.00 / 0.00
+     - -0.51 / -2.85
+   * - Global route overflow
+     - 0
+     - 0
+   * - Detailed route markers, antenna violations
+     - 0, 0
+     - 0, 0
+   * - Post-route ECO
+     - 153 hold buffers, 24 buffers for 43 nets
+     - one round: 73 new or resized cells on 143 nets
+   * - Setup, worst (sign-off)
+     - +0.135 ns, func slow
+     - +0.341 ns, func slow
+   * - Hold, worst (sign-off)
+     - +0.028 ns, fast
+     - +0.039 ns
+   * - Capacitance
+     - 1 pin over (64.97 fF)
+     - none over; largest SRAM output load 47.97 fF at slow (the ECO stage's table)
+   * - clk skew slow / fast (own check)
+     - 0.851 / 0.319 ns
+     - 0.631 / 0.231 ns
+   * - clk mean insertion slow / fast
+     - 3.09 / 1.24 ns
+     - 3.49 / 1.33 ns
+   * - SRAM leads, slow / fast (own check)
+     - 11 of 15 in the band
+     - 15 of 15: 0.84 to 1.09 / 0.33 to 0.42 ns
+   * - Delay cells at the SRAM inputs
+     - 127
+     - 14
+   * - Static drop (sign-off)
+     - 0.16% VDD, 0.11% VSS
+     - 0.139% (1.668 mV)
+   * - Power (sign-off)
+     - 104.9 mW
+     - 112.4 mW
+   * - Cell area (sign-off)
+     - 1,014,300 um2
+     - 1,026,861 um2
+
+The sign-off run passed size, structure, placement, grid, antenna, macros, parasitics, slack (39 of 39 items), corners, power, exceptions, clocks, constrained, sdc, routing and ir. Electrical failed only on ``fail pending/capacitance/*: nothing fails under the pending row``, so the two rows of the capacitance miss and the SRAM clock lead are removed. Goals failed only for the bench figures, which that selection did not run. Scan flush passed on 8 of 8 chains (954 or 955 flops on clk, 441 on clk_acq), the floorplan check and the pin order check passed. The power rose by 7% with the finer leaves and the extra tree moves.
 
 What failed on the way
 ----------------------

@@ -116,3 +116,13 @@ WNS and TNS are setup slack at the slow corner in ns; hold, overflow and DRC are
      - 0 router markers; DRC clean, main and extra rules
      - 1,014,304 after routing (59,275 cells)
      - make signoff
+   * - development run with the closure fixes
+     - 162aa6c
+     - sign-off of timing and layout, own checks
+     - +0.341 after extraction
+     - 0
+     - +0.039
+     - 0
+     - 0 router markers; DRC not run
+     - 1,026,861 (sign-off)
+     - closure causes

@@ -2,38 +2,38 @@
 
 Lanciano-DDC is a flat IHP SG13G2 block of the acquisition ASIC. It down-converts one ADC channel (two 12-bit samples per clock at 115 MHz) to 57.5 MS/s complex baseband, compares every 128-point spectrum of the result with a per-bin mask, and captures pre- and post-trigger IQ segments from a 4,096-sample history. Control packets arrive and segments leave on two AXI4-Stream ports on a second, asynchronous clock. It holds 15 of the kit's SRAM macros and about 42,000 standard cells.
 
-![Final layout](runs/layout.png)
+![Layout of the development run with the closure fixes](runs/layout.png)
 
-The block is not signed off. `make signoff` has built it from an empty `build/` to a routed and streamed design and run the whole sign-off in modes func and shift at the slow, typical and fast corners. Setup, hold, routing, antennas, LVS, DRC with the kit's main and extra rules and the drop at the chip's strap landings pass. One SRAM read-data pin is 1.5% over its capacitance limit, and four SRAM clocks lead their pin registers by less than the plan asks (see below and `signoff/pending`).
+The block is not signed off. The last `make signoff` from a clean checkout (commit 32e2104, `runs/08_make_signoff.rst`) passed every check but one capacitance limit, and the project's own checks found four SRAM clock leads short. The causes of those and of a thin skew margin are fixed in the flow (`runs/09_closure_causes.rst`). A development run of the fixed flow passed the timing and layout checks of sign-off and every own check, but DRC, LVS, equivalence and the function checks were not run on it, and no `make signoff` from a clean checkout has yet run with the fixes. The outline is fixed at the RTL freeze.
+
+Two ECOs follow the base. ECO A (trigger persistence) and ECO A+B (round half to even at the decimator) exist as RTL, model, specification and bench patches in `eco/`, whose function checks pass, and as layout scripts that have not yet signed off a database. There is no release yet.
 
 ## Targets and results
 
-Results marked "make signoff" come from `runs/08_make_signoff.rst`, built from a clean checkout with the scripts of commit 32e2104.
+"32e2104" is the make signoff run (`runs/08_make_signoff.rst`); "development" is the development run of commit 162aa6c with the closure fixes (`runs/09_closure_causes.rst`), judged by a sign-off run of the timing and layout checks and by the own checks.
 
-| Target | Specification | Result | Run |
+| Target | Specification | 32e2104 | Development |
 |---|---|---|---|
-| ADC samples per clock | 2 | 2.000 | bench `+test=workload`, commit 1604c1f |
-| Decision interval | at most N = 128 cycles | 128 | bench `+test=workload`, commit 1604c1f |
-| Trigger latency | at most 2N + 48 = 304 cycles | 167 | bench `+test=workload` and `+test=latency`, commit 1604c1f |
-| Bench runs | all pass | 12 of 12 | make signoff |
-| Line and branch coverage | 90% | 99.1% and 96.5% | make signoff |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | make signoff |
-| Standard cells | about 32,000 planned, corrected to 42,000 | 41,827 logic cells, 7,120 flops | make signoff (own check: within 10% of 42,000) |
-| Utilization at the floorplan | 46% | 45.8% (core 4,576.8 x 918.5 um) | make signoff (`flow/check_floorplan.tcl`) |
-| Setup after routing, every mode and corner | no violation | met; worst +0.135 ns (func, slow) | make signoff |
-| Hold after routing, every mode and corner | no violation | met; worst +0.028 ns (fast) | make signoff |
-| Pin capacitance, slew, fanout | Liberty limits | 1 pin over: u_history_bank4 A_DOUT[9] 64.97 fF (limit 64) at slow (open) | make signoff |
-| Clock skew, each clock and corner | at most 10% of the period | clk 0.851 ns (slow), 0.319 ns (fast); clk_acq 0.087 and 0.040 ns | make signoff (own check) |
-| Mean insertion delay | at most half the period | clk 3.09 ns (slow), 1.24 ns (fast); clk_acq 1.17 and 0.45 ns | make signoff (own check) |
-| SRAM clock lead at slow | about 1.0 ns (0.7 to 1.3) | 11 of 15 at 0.72 to 1.04 ns; 4 at 0.34 to 0.59 ns (open) | make signoff (own check) |
-| Delay cells at the SRAM inputs | at most 650 | 127 | make signoff (own check) |
-| Scan chains | 8, every flop shifts | 8 of 8 flush, 954, 954, 954, 954, 954, 954, 955 and 441 flops | make signoff (`scan-flush`) |
-| Control outputs after reset | never unknown | none in 400 cycles of each clock | make signoff (`reset-x`) |
-| Router markers, antennas | none | 0 and 0 | make signoff |
-| Static IR drop | 3% per rail, at the chip's strap landings | 0.16% on VDD (1.87 mV), 0.11% on VSS (1.29 mV), fed at 300 and 250 strap crossings | make signoff |
-| LVS | clean | pass | make signoff |
-| DRC | clean | pass, main and extra rules, no marker | make signoff |
-| ECO B added cells | at most 150 | 76 (unit trial) | `flow/eco_b_trial.sh`, `runs/03_eco_b_trial.rst` |
+| ADC samples per clock | 2 | 2.000 (bench `+test=workload`) | not run |
+| Decision interval | at most N = 128 cycles | 128 | not run |
+| Trigger latency | at most 2N + 48 = 304 cycles | 167 | not run |
+| Bench runs, coverage, mutants | all pass; 90%; 26 of 30 and 14 of 20 | 12 of 12; 99.1% and 96.5%; 27 of 30 and 18 of 20 | pass in CI at commit 2c8c2b1, with the same survivors |
+| Standard cells | about 32,000 planned, corrected to 42,000 | 41,827 logic cells | 41,755 logic cells (own check within 10% of 42,000) |
+| Die area | 4,320,000 to 4,330,000 um2 | 4,326,751 um2 | 4,326,751 um2 (fixed outline) |
+| Setup, every mode and corner | no violation | +0.135 ns (func, slow) | +0.341 ns (func, slow) |
+| Hold, every mode and corner | no violation | +0.028 ns (fast) | +0.039 ns |
+| Capacitance, slew, fanout | Liberty limits | 1 pin over: 64.97 fF against 64 (open) | none over; largest SRAM output load 48 fF |
+| Clock skew, clk at slow and fast | at most 0.87 ns | 0.851 and 0.319 ns | 0.631 and 0.231 ns |
+| Mean insertion delay, clk at slow and fast | at most 4.35 ns | 3.09 and 1.24 ns | 3.49 and 1.33 ns |
+| SRAM clock lead at slow and fast | 0.7 to 1.3 and 0.3 to 0.7 ns | 4 of 15 short (0.34 to 0.59 ns at slow) | 15 of 15: 0.84 to 1.09 and 0.33 to 0.42 ns |
+| Delay cells at the SRAM inputs | at most 650 | 127 | 14 |
+| Scan chains | 8, every flop shifts | 8 of 8 | 8 of 8 |
+| Static IR drop at the strap landings | 3% per rail | 0.16% VDD, 0.11% VSS | 0.139% |
+| Router markers, antennas | none | 0 and 0 | 0 and 0 |
+| LVS, DRC (main and extra rules) | clean | pass, pass | not run |
+| Power at the workload | | 104.9 mW | 112.4 mW |
+| ECO A cells added, moved | at most 150, 300 | | layout not yet run on a routed base |
+| ECO A+B cells added | at most 150 | 76 (unit trial, `runs/03_eco_b_trial.rst`) | layout in progress |
 
 ## Building and testing
 
@@ -43,11 +43,13 @@ The project needs the `signoff` command installed on the machine (version 1.6 or
     make bench      # the twelve bench runs with Verilator
     make place      # synthesis, scan, floorplan, macros, pins, grid, placement
     make gds        # clock tree, routing, post-route ECO, fill and GDS
-    make views      # hand-off views in build/views: GDS, LEF, netlist, SPEF, SDC, Liberty at three corners
+    make views      # hand-off views of the base in build/views/base
+    make eco-a-src  # ECO A's patched sources in build/eco_a (eco-ab-src: A+B in build/eco_ab)
+    make eco-a      # ECO A on the routed base (eco-ab: A+B on ECO A)
     make ci         # what CI runs
     make signoff    # everything from the RTL, the whole sign-off run with --record, the own checks
 
-`make signoff` builds every result from an empty `build/` (about 2 hours to the GDS on 8 threads, then about 1.5 hours of sign-off), runs `signoff run signoff/lanciano_ddc.toml --record`, and then the project's own checks, each together with the bad input that it must reject:
+`make signoff` builds every result from an empty `build/` (about 2 hours to the GDS on 8 threads, then about 2.5 hours of sign-off with the extra DRC rules), and runs `signoff run signoff/lanciano_ddc.toml --record` beside the project's own checks, each together with the bad input that it must reject:
 
 | Target | What it checks | Bad input it must reject |
 |---|---|---|
@@ -56,10 +58,11 @@ The project needs the `signoff` command installed on the machine (version 1.6 or
 | `check-floorplan-placed` | utilization at the floorplan (46% within 2 points), aspect, macros, keep-outs, pin sides, chains, routing layers | a macro turned toward the core edge; a floorplan with 2,000 extra flops |
 | `own-checks` | skew and mean insertion delay of each clock at slow and fast, SRAM clock lead, delay cells at the SRAM inputs, logic cells against the planned 42,000 | a database with the SRAM clocks on the port net and one register behind eight buffers, and the plan's 32,000 cells |
 | `check-power-sources` | the committed feed points of the drop analysis match the grid | |
+| `check-pin-order` | the database keeps the pin order of `doc/pin_order.csv` | a copy with adc_data[3] and adc_data[4] swapped |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
-`.ci/run` is the test command: it runs the four steps of `make ci` (`model-check`, `signoff-function`, `ci-flow`, `signoff-early`) in turn, in about 15 minutes on 8 threads. Together they run the model's self-checks, `signoff run signoff/lanciano_ddc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching with its own checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check `flow/check_floorplan.tcl` together with the bad input it must reject, and `signoff run --early` on the placed database.
+`.ci/run` is the test command. After the model's self-checks it runs two sides of `make ci` side by side: the function checks (`signoff run signoff/lanciano_ddc.toml --only lock,design,bench,coverage,mutants`, and design, bench, coverage and mutants on the patched sources of ECO A and ECO A+B), and the flow through global placement and scan stitching with its own checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check `flow/check_floorplan.tcl` with the bad input it must reject, and `signoff run --early` on the placed database. It took 19 minutes 44 seconds in a fresh clone at commit 2c8c2b1 on 6 threads with two other flows running. The goals are judged by `make signoff`, because the die area needs the layout.
 
 ## Layout of the repository
 
@@ -76,8 +79,10 @@ The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Open items
 
-`signoff/pending` lists what stands open, each with its figure:
+`signoff/pending` is empty: the development run closed the capacitance miss and the SRAM clock leads, and the rows were removed so that the closing run cannot fail on rows with nothing under them. What stands open:
 
-- One read-data pin of u_history_bank4 is at 64.97 fF against its 64 fF limit at the slow corner. The ECO stage judges capacitance on nominal extraction, while sign-off scales it by 1.12 at slow.
-- Four SRAM clocks lead their pin registers by 0.34 to 0.59 ns at slow, against about 1.0 ns in the plan. Hold at their inputs is met with delay cells (own check `own-checks`).
-- The locked limits set the size bar at 64,000 cells, twice the requirements' 32,000. The design measures 41,827 logic cells against the corrected plan of 42,000.
+- A `make signoff` from a clean checkout with the closure fixes, which is what signs the base off.
+- ECO A: `flow/eco_a.tcl` has not yet finished on a routed base; its sign-off configuration `signoff/lanciano_ddc_eco_a.toml` lists placeholder names under [frozen] except, to be replaced by the new flops' names.
+- ECO A+B: `flow/eco_b.tcl` is being written; `signoff/lanciano_ddc_eco_ab.toml` is ready.
+- `make signoff` does not yet build and sign off the two ECO databases, and there is no release.
+- The lock's cells = 64,000 is a ceiling at twice the requirements' estimate of 32,000, not the plan; the specification says so, and the plan's 42,000 is held by `own-checks`.
