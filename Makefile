@@ -141,15 +141,44 @@ ci: model-check signoff-function signoff-function-eco ci-flow signoff-early
 OWN_CHECKS := check-power-sources scan-flush scan-flush-fault reset-x reset-x-fault \
   check-floorplan-placed check-floorplan-fault check-floorplan-utilization-fault own-checks own-checks-fault \
   check-pin-order check-pin-order-fault
-.PHONY: signoff signoff-record own-checks-all
-signoff: gds
-	$(MAKE) -k -j 2 signoff-record own-checks-all
+.PHONY: signoff signoff-record own-checks-all signoff-record-eco-a signoff-record-eco-ab own-checks-eco-a own-checks-eco-ab
+signoff: gds eco-a eco-ab
+	$(MAKE) -k -j 6 signoff-record signoff-record-eco-a signoff-record-eco-ab own-checks-all own-checks-eco-a own-checks-eco-ab
 
 signoff-record: gds
 	signoff run $(SIGNOFF_CONFIG) --record
 
 own-checks-all: gds
 	$(MAKE) -k $(OWN_CHECKS) views picture-final
+
+signoff-record-eco-a: eco-a
+	signoff run signoff/lanciano_ddc_eco_a.toml --record
+
+signoff-record-eco-ab: eco-ab
+	signoff run signoff/lanciano_ddc_eco_ab.toml --record
+
+# own checks of an ECO database
+# The base's own checks, each on the ECO's database, chain list, patched
+# RTL and netlist: scan flush, reset X, the floorplan and scan check, the
+# clock and cell checks, the feed points of the drop analysis and the pin
+# order. The bad inputs are the base's.
+ECO_CHECKS = \
+	SCAN_CHAINS=$(1)/flow/scan_chains.txt flow/scan_flush.sh $(1)/flow/6_final.odb $(1)/scan_flush || status=1; \
+	flow/reset_x.sh $(1)/rtl.f $(1)/reset_x || status=1; \
+	CHECK_DB=$(1)/flow/6_final.odb $(OPENROAD) flow/check_floorplan.tcl > $(1)/logs/check_floorplan.log 2>&1 || status=1; \
+	tail -n 1 $(1)/logs/check_floorplan.log; \
+	CHECK_DB=$(1)/flow/6_final.odb CHECK_SPEF=$(1)/flow/8_eco_after.spef CHECK_CELLS=$(1)/synth/cells.txt \
+	  $(OPENROAD) flow/own_checks.tcl > $(1)/logs/own_checks.log 2>&1 || status=1; \
+	grep -E '^(FAIL) |own checks' $(1)/logs/own_checks.log; \
+	SOURCES_DB=$(1)/flow/6_final.odb SOURCES_OUT=$(1)/power_sources.toml $(OPENROAD) flow/power_sources.tcl > $(1)/logs/power_sources.log 2>&1 || status=1; \
+	diff signoff/power_sources.toml $(1)/power_sources.toml > /dev/null || { echo "$(1): feed points differ from signoff/power_sources.toml"; status=1; }; \
+	$(MAKE) --no-print-directory check-pin-order PIN_CHECK_DB=$(1)/flow/6_final.odb || status=1
+
+own-checks-eco-a: eco-a
+	@status=0; $(call ECO_CHECKS,$(ECO_A)); $(MAKE) --no-print-directory views-eco-a || status=1; exit $$status
+
+own-checks-eco-ab: eco-ab
+	@status=0; $(call ECO_CHECKS,$(ECO_AB)); $(MAKE) --no-print-directory views-eco-ab || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW)

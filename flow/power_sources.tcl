@@ -1,4 +1,4 @@
-set checkpoint build/flow/3_pdn.odb
+set checkpoint [expr {[info exists ::env(SOURCES_DB)] ? $::env(SOURCES_DB) : "build/flow/3_pdn.odb"}]
 source flow/lib.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
