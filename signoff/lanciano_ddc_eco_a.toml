@@ -11,8 +11,8 @@ gds = "build/eco_a/flow/6_final.gds"
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["u_control.*", "u_trigger.*", "u_table_bus_stage*", "u_control.g_bus_stage*"]
-reason = "the ECO's new flops join existing clock leaves of the base tree"
+except = ["u_control.*persistence*", "u_trigger.persistence*", "u_trigger.violation_count*"]
+reason = "the 14 new flops of trigger persistence (the field, its broadcast and bus stages, its copy in the trigger and the violation count) join existing clock leaves of the base tree"
 
 [[extra_bench]]
 top = "lanciano_ddc_tb"
