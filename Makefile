@@ -154,7 +154,7 @@ own-checks-all: gds
 signoff-record-eco-a: eco-a
 	signoff run signoff/lanciano_ddc_eco_a.toml --record
 
-signoff-record-eco-ab: eco-ab
+signoff-record-eco-ab: eco-ab eco-ab-synth
 	signoff run signoff/lanciano_ddc_eco_ab.toml --record
 
 # own checks of an ECO database
@@ -177,7 +177,7 @@ ECO_CHECKS = \
 own-checks-eco-a: eco-a
 	@status=0; $(call ECO_CHECKS,$(ECO_A)); $(MAKE) --no-print-directory views-eco-a || status=1; exit $$status
 
-own-checks-eco-ab: eco-ab
+own-checks-eco-ab: eco-ab eco-ab-synth
 	@status=0; $(call ECO_CHECKS,$(ECO_AB)); $(MAKE) --no-print-directory views-eco-ab || status=1; exit $$status
 
 clean-flow:

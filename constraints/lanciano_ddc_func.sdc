@@ -24,10 +24,6 @@ if {![info exists ::scan_controls_free]} {
 } else {
   # scan_mode is static in every mode, so no path starts at it
   set_false_path -from [get_ports scan_mode]
-  # Functional mode holds scan_en at 0, so it has no setup path there, and
-  # in shift mode its paths are timed at the 20 ns shift period. Without
-  # this the flow spends its setup repair on the 7,000 scan enable pins.
-  set_false_path -setup -from [get_ports scan_en]
 }
 
 # on-chip variation

@@ -102,7 +102,7 @@ ECO B adds its rounding after halfband2's output registers (``u_halfband2.sample
 Development run with every fix
 ------------------------------
 
-The last development run took the committed flow of commit 162aa6c, with the functional SDC of that commit (before setup was cut from scan_en in the flow's branch), from global placement on, on 6 threads through the tree stage and on 8 from global route. Its 7_clock stage ran in a copy of the same folder with the script of commit f695c7b, and its database was copied in after its guides were cleared, as 7_clock now does itself. The own checks and a sign-off run of the timing and layout checks (``signoff run signoff/lanciano_ddc.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,placement,macros,grid,routing,antenna,power,ir,goals,size,structure``) judged its final database. DRC, LVS, equivalence, gate simulation and the function checks were not run on it.
+The last development run took the committed flow of commit 162aa6c, with the functional SDC of that commit, which is the current one, from global placement on, on 6 threads through the tree stage and on 8 from global route. Its 7_clock stage ran in a copy of the same folder with the script of commit f695c7b, and its database was copied in after its guides were cleared, as 7_clock now does itself. The own checks and a sign-off run of the timing and layout checks (``signoff run signoff/lanciano_ddc.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,placement,macros,grid,routing,antenna,power,ir,goals,size,structure``) judged its final database. DRC, LVS, equivalence, gate simulation and the function checks were not run on it.
 
 .. list-table::
    :header-rows: 1
@@ -162,4 +162,4 @@ What failed on the way
 - With the clock moves in the global-route stage, ``repair_design`` stopped with ``[ERROR EST-0104] inconsistent parasitics state`` after incremental and after full reroutes alike. The moves are now a stage of their own.
 - The first 7_clock database carried its global routes into 7_grt, and the detailed router stopped with ``[ERROR DRT-0222] Pin clkbuf_7_102_0_clk_regs/X is not visited by any guide``. 7_clock now clears the guides before it writes.
 - 7_clock prints ``[WARNING EST-0026] Missing route to pin`` for over 1,000 signal pins at its estimates. The clock nets that it judges are not among those named, and 7_grt routes and estimates every net afresh. The cause was not found.
-- With the flow's functional SDC, which leaves the scan controls free, global-route repair spent itself on the scan enable pins (worst endpoint ``u_link.u_packet_fifo.g_word[2]...`` SCE, WNS -0.77 ns, 1,365 endpoints), paths that sign-off never times in functional mode. The flow's branch of the SDC now cuts setup from scan_en, with its reason; the development runs above predate that change.
+- With the flow's functional SDC, which leaves the scan controls free, global-route repair spent itself on the scan enable pins (worst endpoint ``u_link.u_packet_fifo.g_word[2]...`` SCE, WNS -0.77 ns, 1,365 endpoints), paths that sign-off never times in functional mode. Cutting setup from scan_en in the flow's branch of the SDC was tried (commit 3d1a2f8): repair_design then buffered scan_en as a chain of more than 64 sg13g2_buf_1 cells, which the floorplan and scan check rejected in CI (``FAIL  chain 0: every flop on clk with scan_en on SCE``) and which shift mode could not have met. The cut is taken out again, and the flow times scan_en in functional mode as before.
