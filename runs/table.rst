@@ -126,3 +126,13 @@ WNS and TNS are setup slack at the slow corner in ns; hold, overflow and DRC are
      - 0 router markers; DRC not run
      - 1,026,861 (sign-off)
      - closure causes
+   * - ECO A on the development base
+     - 9151496
+     - sign-off of frozen, slack, electrical, clocks, routing
+     - +0.338 after extraction
+     - 
+     - +0.039
+     - 
+     - 9,836 Min_Area and 12 spacing markers (database written after extraction)
+     - 106 cells added, 0 moved
+     - ECO trials

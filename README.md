@@ -32,8 +32,8 @@ Two ECOs follow the base. ECO A (trigger persistence) and ECO A+B (round half to
 | Router markers, antennas | none | 0 and 0 | 0 and 0 |
 | LVS, DRC (main and extra rules) | clean | pass, pass | not run |
 | Power at the workload | | 104.9 mW | 112.4 mW |
-| ECO A cells added, moved | at most 150, 300 | | layout not yet run on a routed base |
-| ECO A+B cells added | at most 150 | 76 (unit trial, `runs/03_eco_b_trial.rst`) | layout in progress |
+| ECO A cells added, moved | at most 150, 300 | | 106 and 0 on the development base (`runs/10_eco_trials.rst`) |
+| ECO B cells added | at most 150 | 76 (unit trial, `runs/03_eco_b_trial.rst`) | 103 on the development base, without ECO A (`runs/10_eco_trials.rst`) |
 
 ## Building and testing
 
@@ -82,7 +82,7 @@ The block is flat, so flat timing across a hierarchy does not apply.
 `signoff/pending` is empty: the development run closed the capacitance miss and the SRAM clock leads, and the rows were removed so that the closing run cannot fail on rows with nothing under them. What stands open:
 
 - A `make signoff` from a clean checkout with the closure fixes, which is what signs the base off.
-- ECO A: `flow/eco_a.tcl` has not yet finished on a routed base; its sign-off configuration `signoff/lanciano_ddc_eco_a.toml` lists placeholder names under [frozen] except, to be replaced by the new flops' names.
-- ECO A+B: `flow/eco_b.tcl` is being written; `signoff/lanciano_ddc_eco_ab.toml` is ready.
+- ECO A: `flow/eco_a.tcl` ran on the development base (`runs/10_eco_trials.rst`): 106 cells added, none moved, and sign-off's frozen, slack (+0.338 / +0.039 ns), electrical and clocks checks pass. Routing fails with 9,836 Min_Area markers, because the script writes its database after extraction, and all 14 new flops join one scan chain, which the floorplan and scan check will reject.
+- ECO A+B: `flow/eco_b.tcl` adds the rounding (99 cells) on a routed database; an earlier state of it ran on the development base (103 cells added with 4 antenna diodes, none moved, hold and capacitance clean), and the script in its current form has not run end to end. `signoff/lanciano_ddc_eco_ab.toml` is ready.
 - `make signoff` does not yet build and sign off the two ECO databases, and there is no release.
 - The lock's cells = 64,000 is a ceiling at twice the requirements' estimate of 32,000, not the plan; the specification says so, and the plan's 42,000 is held by `own-checks`.
