@@ -134,22 +134,24 @@ signoff-function-eco: eco-a-src eco-ab-src
 
 ci: model-check signoff-function signoff-function-eco ci-flow signoff-early
 
-# Everything from the RTL to the GDS, the whole sign-off run with its record,
-# and the project's own checks. It takes hours; its failures are the next work.
-# The own checks and the hand-off views run beside the sign-off run, and -k
-# keeps a miss in one from hiding the others.
+# Everything from the RTL to the GDS of the base, ECO A and ECO A+B, the whole
+# sign-off run of each with its record, and the project's own checks on each
+# database. It takes hours; its failures are the next work. Each sign-off run
+# and each database's own checks start as soon as their database is built,
+# beside the ECO layouts that follow, and -k keeps a miss in one from hiding
+# the others. The own checks of one database run one after the other.
 OWN_CHECKS := check-power-sources scan-flush scan-flush-fault reset-x reset-x-fault \
   check-floorplan-placed check-floorplan-fault check-floorplan-utilization-fault own-checks own-checks-fault \
   check-pin-order check-pin-order-fault
 .PHONY: signoff signoff-record own-checks-all signoff-record-eco-a signoff-record-eco-ab own-checks-eco-a own-checks-eco-ab
-signoff: gds eco-a eco-ab
+signoff:
 	$(MAKE) -k -j 6 signoff-record signoff-record-eco-a signoff-record-eco-ab own-checks-all own-checks-eco-a own-checks-eco-ab
 
 signoff-record: gds
 	signoff run $(SIGNOFF_CONFIG) --record
 
 own-checks-all: gds
-	$(MAKE) -k $(OWN_CHECKS) views picture-final
+	$(MAKE) -j 1 -k $(OWN_CHECKS) views picture-final
 
 signoff-record-eco-a: eco-a
 	signoff run signoff/lanciano_ddc_eco_a.toml --record

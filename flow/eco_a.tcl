@@ -626,6 +626,112 @@ foreach name $new_registers {
   }
   connect $inst SCE $best
 }
+# chain balance
+# The new registers join the chain beside them, which leaves the chains of a
+# clock uneven, and the floorplan and scan check allows them to differ by one
+# flop at most. The chains are stitched in strips along x, so flops are
+# handed across the border between neighbouring strips until each chain has
+# its share: a flop near the border leaves its chain and joins the next one
+# after that chain's nearest member. No cell moves; only scan-in nets change.
+# A flop whose scan output reaches the next flop through a buffer, and the
+# first and last flop of a chain, stay where they are.
+proc chain_index {chain flop} {
+  global members
+  set index [lsearch -exact $members($chain) $flop]
+  if {$index < 0} { error "$flop is not in chain $chain" }
+  return $index
+}
+proc hand_over {from to} {
+  global members block micron
+  # the 80 flops of each chain nearest the border
+  set from_x {}
+  foreach flop [lrange $members($from) 1 end-1] {
+    set inst [$block findInst $flop]
+    set next [$block findInst [lindex $members($from) [chain_index $from $flop]+1]]
+    if {[[$next findITerm SCD] getNet] ne [[$inst findITerm Q] getNet]} continue
+    lappend from_x [list $flop {*}[$inst getLocation]]
+  }
+  set to_x {}
+  foreach flop [lrange $members($to) 0 end-1] {
+    lappend to_x [list $flop {*}[[$block findInst $flop] getLocation]]
+  }
+  set from_median [lindex [lsort -integer -index 1 $from_x] [expr {[llength $from_x] / 2}] 1]
+  set to_median [lindex [lsort -integer -index 1 $to_x] [expr {[llength $to_x] / 2}] 1]
+  if {$from_median < $to_median} {
+    set from_x [lrange [lsort -integer -decreasing -index 1 $from_x] 0 79]
+    set to_x [lrange [lsort -integer -index 1 $to_x] 0 79]
+  } else {
+    set from_x [lrange [lsort -integer -index 1 $from_x] 0 79]
+    set to_x [lrange [lsort -integer -decreasing -index 1 $to_x] 0 79]
+  }
+  set best ""
+  set best_distance 1e18
+  foreach a $from_x {
+    lassign $a flop x y
+    foreach b $to_x {
+      lassign $b other ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$distance < $best_distance} { set best [list $flop $other]; set best_distance $distance }
+    }
+  }
+  if {$best eq ""} { error "no flop of chain $from can join chain $to" }
+  lassign $best flop after
+  # out of its chain: the next flop takes this flop's scan input
+  set inst [$block findInst $flop]
+  set index [chain_index $from $flop]
+  set next [$block findInst [lindex $members($from) $index+1]]
+  connect $next SCD [[$inst findITerm SCD] getNet]
+  set members($from) [lreplace $members($from) $index $index]
+  # into the other chain, after its nearest member
+  set index [chain_index $to $after]
+  set next [$block findInst [lindex $members($to) $index+1]]
+  connect $inst SCD [[$next findITerm SCD] getNet]
+  connect $next SCD [[$inst findITerm Q] getNet]
+  set members($to) [linsert $members($to) $index+1 $flop]
+  return [format "chain %s to %s: %-64s after %-64s %6.1f um" $from $to $flop $after [expr {$best_distance / double($micron)}]]
+}
+set balance_moves {}
+foreach clock [lsort -unique [lmap chain [array names members] {set chain_clock($chain)}]] {
+  set order {}
+  foreach chain [array names members] {
+    if {$chain_clock($chain) ne $clock} continue
+    set xs [lsort -integer [lmap flop $members($chain) {lindex [[$block findInst $flop] getLocation] 0}]]
+    lappend order [list $chain [lindex $xs [expr {[llength $xs] / 2}]]]
+  }
+  set order [lmap item [lsort -integer -index 1 $order] {lindex $item 0}]
+  set total 0
+  foreach chain $order { incr total [llength $members($chain)] }
+  set count [llength $order]
+  set share [expr {$total / $count}]
+  # the longest chains keep the odd flops
+  set by_length [lsort -integer -decreasing -index 1 [lmap chain $order {list $chain [llength $members($chain)]}]]
+  foreach chain $order { set target($chain) $share }
+  foreach item [lrange $by_length 0 [expr {$total % $count - 1}]] { incr target([lindex $item 0]) }
+  set carry 0
+  for {set i 0} {$i < $count - 1} {incr i} {
+    set chain [lindex $order $i]
+    set next_chain [lindex $order $i+1]
+    incr carry [expr {[llength $members($chain)] - $target($chain)}]
+    set flow($i) $carry
+  }
+  for {set i 0} {$i < $count - 1} {incr i} {
+    set chain [lindex $order $i]
+    set next_chain [lindex $order $i+1]
+    for {set k 0} {$k < abs($flow($i))} {incr k} {
+      if {$flow($i) > 0} {
+        lappend balance_moves [hand_over $chain $next_chain]
+      } else {
+        lappend balance_moves [hand_over $next_chain $chain]
+      }
+    }
+  }
+  set lengths [lmap chain $order {llength $members($chain)}]
+  if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    error "chains of $clock still uneven after balancing: $lengths"
+  }
+  puts "chains of $clock in strip order $order: $lengths, [llength $balance_moves] flops handed over so far"
+}
+
 set handle [open $flow_dir/scan_chains.txt w]
 foreach chain [lsort -integer [array names members]] {
   set position 0
@@ -689,12 +795,15 @@ proc route_touched {round} {
   }
   return $count
 }
-set rerouted [route_touched 1]
 
-# The database is written before each extraction, which drops the router's
-# patches from the wires.
-write_db $flow_dir/eco_a_routed.odb
-extract eco_a_after
+# fill and views
+# They are written after each routing and before its extraction, which drops
+# the router's patches from the wires in memory (write_final_outputs in
+# flow/lib.tcl). A second round takes the fill out again first.
+set rerouted [route_touched 1]
+write_final_outputs
+# The extraction keeps the base's name, which the own checks read.
+extract 8_eco_after
 set after [summary "after ECO A, routed"]
 puts $after
 
@@ -704,6 +813,7 @@ puts $after
 # every other net and cell is dont_touch meanwhile, so a miss that the base
 # already had stays in the report and nothing outside the ECO changes. Nets
 # of new and resized cells are then routed again.
+remove_fillers
 array set master_before_repair {}
 foreach inst [$block getInsts] { set master_before_repair([$inst getName]) [[$inst getMaster] getName] }
 set eco_nets [dict create]
@@ -759,25 +869,14 @@ if {[llength $repaired]} {
   }
   global_connect
   incr rerouted [route_touched 2]
-  write_db $flow_dir/eco_a_routed.odb
-  extract eco_a_after
+  write_final_outputs
+  extract 8_eco_after
   set after [summary "after ECO A, repaired and routed"]
   puts $after
 } else {
+  # the outputs of the first round stand
   global_route -end_incremental
 }
-
-# fill and views
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-if {[catch {check_placement -verbose} result]} {
-  error "illegal placement: $result"
-}
-write_db $flow_dir/6_final.odb
-write_def $flow_dir/6_final.def
-write_verilog -remove_cells $fill_masters $flow_dir/6_final.v
-exec klayout -zz -r flow/stream.py -rd def_file=$flow_dir/6_final.def -rd gds_file=$flow_dir/6_final.gds \
-  -rd top_name=$top >@ stdout 2>@ stderr
 
 # report
 set added 0
@@ -809,12 +908,15 @@ puts $report [format "%-34s %6d" "cells removed" $removed]
 puts $report [format "%-34s %6d" "cells resized" $resized]
 puts $report [format "%-34s %6d" "cells moved" $moved]
 puts $report [format "%-34s %6d" "nets rerouted (new guides)" $rerouted]
+puts $report [format "%-34s %6d" "flops handed between chains" [llength $balance_moves]]
 puts $report "\nchanged registers"
 foreach name $changed_registers { puts $report "  $name" }
 puts $report "\nclock leaves of the new registers"
 puts $report [join $clock_joins \n]
 puts $report "\nscan chain insertions"
 puts $report [join $scan_joins \n]
+puts $report "\nscan chain balance, [llength $balance_moves] flops handed to a neighbouring chain"
+if {[llength $balance_moves]} { puts $report [join $balance_moves \n] }
 puts $report ""
 puts $report $before
 puts $report ""

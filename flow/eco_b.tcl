@@ -486,18 +486,21 @@ proc detailed_route_all {round} {
     error "unrouted nets remain"
   }
 }
+
+# fill and views
+# They are written after each routing and before its extraction, which drops
+# the router's patches from the wires in memory (write_final_outputs in
+# flow/lib.tcl). A second round takes the fill out again first.
 set rerouted [dict size [eco_nets]]
 detailed_route_all 1
-
-# The database is written before each extraction, which drops the router's
-# patches from the wires. The extraction keeps the base's name, which the
-# own checks read.
-write_db $flow_dir/eco_b_routed.odb
+write_final_outputs
+# The extraction keeps the base's name, which the own checks read.
 extract 8_eco_after
 set after [summary "after ECO B, routed"]
 puts $after
 
 # A miss on the changed nets that the extraction shows costs another round.
+remove_fillers
 global_route -start_incremental
 set repaired [concat [repair_eco_design] [repair_eco_hold 0.03 0]]
 puts "cells new or resized by the repair after routing: [llength $repaired]"
@@ -507,27 +510,16 @@ if {[llength $repaired]} {
   global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_b_2.rpt
   set rerouted [dict size [eco_nets]]
   detailed_route_all 2
-  write_db $flow_dir/eco_b_routed.odb
+  write_final_outputs
   extract 8_eco_after
   set after [summary "after ECO B, repaired and routed again"]
   puts $after
 } else {
+  # the outputs of the first round stand
   global_route -end_incremental
 }
 set output_after [output_paths]
 puts [join $output_after \n]
-
-# fill and views
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-if {[catch {check_placement -verbose} result]} {
-  error "illegal placement: $result"
-}
-write_db $flow_dir/6_final.odb
-write_def $flow_dir/6_final.def
-write_verilog -remove_cells $fill_masters $flow_dir/6_final.v
-exec klayout -zz -r flow/stream.py -rd def_file=$flow_dir/6_final.def -rd gds_file=$flow_dir/6_final.gds \
-  -rd top_name=$top >@ stdout 2>@ stderr
 
 # The chains are those of the input.
 set chains [file dirname $checkpoint]/scan_chains.txt

@@ -92,3 +92,22 @@ proc read_constraints {sdc {unstitched 0}} {
     error "[llength $endpoints] unconstrained endpoints, first [lindex $endpoints 0]"
   }
 }
+
+# fill, views and GDS of a finished database
+# Plain filler only, because decap cells break M1.b next to some cells. The
+# final stage and both ECO stages end with it; an ECO calls it before each
+# extraction, which drops the router's patches from the wires in memory.
+proc write_final_outputs {} {
+  global flow_dir top
+  set fill_masters {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+  filler_placement [lreverse $fill_masters]
+  global_connect
+  if {[catch {check_placement -verbose} result]} {
+    error "illegal placement: $result"
+  }
+  write_db $flow_dir/6_final.odb
+  write_def $flow_dir/6_final.def
+  write_verilog -remove_cells $fill_masters $flow_dir/6_final.v
+  exec klayout -zz -r flow/stream.py -rd def_file=$flow_dir/6_final.def -rd gds_file=$flow_dir/6_final.gds \
+    -rd top_name=$top >@ stdout 2>@ stderr
+}
