@@ -145,7 +145,10 @@ OWN_CHECKS := check-power-sources scan-flush scan-flush-fault reset-x reset-x-fa
   check-pin-order check-pin-order-fault
 .PHONY: signoff signoff-record own-checks-all signoff-record-eco-a signoff-record-eco-ab own-checks-eco-a own-checks-eco-ab
 signoff:
-	$(MAKE) -k -j 6 signoff-record signoff-record-eco-a signoff-record-eco-ab own-checks-all own-checks-eco-a own-checks-eco-ab
+	status=0; \
+	$(MAKE) -k -j 6 signoff-record signoff-record-eco-a signoff-record-eco-ab own-checks-all own-checks-eco-a own-checks-eco-ab || status=1; \
+	$(MAKE) -k check-equiv-points check-equiv-points-fault || status=1; \
+	exit $$status
 
 signoff-record: gds
 	signoff run $(SIGNOFF_CONFIG) --record
@@ -158,6 +161,27 @@ signoff-record-eco-a: eco-a
 
 signoff-record-eco-ab: eco-ab eco-ab-synth
 	signoff run signoff/lanciano_ddc_eco_ab.toml --record
+
+# equivalence points left undecided
+# Sign-off's equiv check gives up on a point after 50,000 conflicts, whatever
+# the patience. flow/equiv_point.sh proves the miter of the points it left
+# (abc.rest.aig in each run's equiv folder) again with 1,000,000, and the
+# fault target shows that it fails on a miter whose output differs.
+EQUIV_NAMES := lanciano_ddc lanciano_ddc_eco_a lanciano_ddc_eco_ab
+.PHONY: check-equiv-points check-equiv-points-fault
+check-equiv-points:
+	@status=0; for name in $(EQUIV_NAMES); do \
+	  printf '%s: ' $$name; flow/equiv_point.sh build/signoff/$$name/equiv build/signoff/$$name/equiv_point.log || status=1; \
+	done; exit $$status
+
+check-equiv-points-fault:
+	@mkdir -p build/equiv_point_fault
+	@echo 'module differ (input a, input b, output y); assign y = a & b; endmodule' > build/equiv_point_fault/differ.v
+	@yosys -q -p 'read_verilog build/equiv_point_fault/differ.v; synth -top differ; aigmap; write_aiger build/equiv_point_fault/abc.rest.aig'
+	@echo 'undecided registers differ' > build/equiv_point_fault/points.txt
+	@if flow/equiv_point.sh build/equiv_point_fault build/equiv_point_fault/log; then \
+	  echo "the equivalence point check passed a miter that differs"; exit 1; \
+	else echo "the equivalence point check rejected a miter that differs, as it must"; fi
 
 # own checks of an ECO database
 # The base's own checks, each on the ECO's database, chain list, patched
