@@ -65,7 +65,7 @@ The static drop is analysed with the supply fed only where the chip's straps lan
 
 Each crossing of a strap with a TopMetal1 stripe of its own net is one feed point, which gives 300 points on VDD and 250 on VSS. ``flow/power_sources.tcl`` computes them from the grid into ``signoff/power_sources.toml``, and ``make check-power-sources`` fails when the committed points no longer match the grid.
 
-With the supply fed at those points, the static drop inside the block was 0.16% on VDD (1.87 mV) and 0.11% on VSS (1.29 mV) in the make signoff run of commit 32e2104 (``runs/``, make signoff), at the workload's power of 104.9 mW. Of the 3% allowed on each rail, the block uses about a twentieth and leaves the rest to the chip's grid above the strap landings, which the block's analysis does not include.
+With the supply fed at those points, the static drop inside the block was 0.139% (1.67 mV) on the base in the make signoff run of commit 6247279 (``runs/``, make signoff with the closure fixes), at the workload's power of 112.4 mW; the run of commit 32e2104 gave 0.16% on VDD and 0.11% on VSS at 104.9 mW. Of the 3% allowed on each rail, the block uses about a twentieth and leaves the rest to the chip's grid above the strap landings, which the block's analysis does not include.
 
 Clocks
 ======
@@ -88,18 +88,18 @@ Clocks
 
 clk and clk_acq are asynchronous to each other. Every path between them passes a synchronizer or the Gray-coded pointers of a FIFO, so the chip needs no timing relation between the two. The insertion delay of each tree is measured by ``make own-checks`` on the extracted final database. Because the port budgets count from the mean clock arrival at the registers, the chip balances its clock to that mean.
 
-.. list-table:: Insertion delay at the registers (``runs/``, make signoff)
+.. list-table:: Insertion delay at the registers, base (make signoff of commit 6247279, ``make own-checks``)
    :header-rows: 1
 
    * - Clock
      - Slow, mean (range)
      - Fast, mean (range)
    * - clk
-     - 3.09 ns (2.61 to 3.46)
-     - 1.24 ns (1.08 to 1.40)
+     - 3.49 ns (3.01 to 3.64)
+     - 1.33 ns (1.17 to 1.40)
    * - clk_acq
-     - 1.17 ns (1.13 to 1.21)
-     - 0.45 ns (0.43 to 0.47)
+     - 1.30 ns (1.27 to 1.33)
+     - 0.47 ns (0.46 to 0.48)
 
 Port timing
 ===========
@@ -126,6 +126,8 @@ Input and output budgets are given against the mean clock arrival at the registe
      - 0.00, 4.50 ns
      - 0.00, 4.50 ns
 
+Sign-off timed every port against these budgets in both modes at slow, typical and fast, and met them on the base, ECO A and ECO A+B in the make signoff run of commit 6247279 (worst setup +0.341 ns and worst hold +0.039 ns over all paths of the base).
+
 rst_n and rst_acq_n are asynchronous. Each is released inside the block through the reset synchronizer of its domain, so the chip can release them at any time.
 
 Reset and test
@@ -133,7 +135,7 @@ Reset and test
 
 rst_n and rst_acq_n may be asserted at any time. Each is released inside the block through the reset synchronizer of its domain, so the chip may also release them at any time.
 
-The scan ports (scan_en, scan_mode, scan_in[7:0], scan_out[7:0]) must be held at 0 in functional mode. In shift mode scan_en and scan_mode are 1, both clocks run at 50 MHz, the reset synchronizers are bypassed and every clock gate is open. Chain 7 is clocked by clk_acq and the others by clk. The flow writes the chain order to ``build/flow/scan_chains.txt`` (954 or 955 flops on each clk chain and 441 on the clk_acq chain in the make signoff run of commit 32e2104), and ``make scan-flush`` shifts a pattern through every chain of the final netlist.
+The scan ports (scan_en, scan_mode, scan_in[7:0], scan_out[7:0]) must be held at 0 in functional mode. In shift mode scan_en and scan_mode are 1, both clocks run at 50 MHz, the reset synchronizers are bypassed and every clock gate is open. Chain 7 is clocked by clk_acq and the others by clk. The flow writes the chain order to ``build/flow/scan_chains.txt`` (954 or 955 flops on each clk chain and 441 on the clk_acq chain of the base in the make signoff run of commit 6247279; ECO A adds 14 flops and hands flops between neighbouring chains, which gives 956 or 957 on each clk chain), and ``make scan-flush`` shifts a pattern through every chain of the final netlist.
 
 What the block does not carry
 =============================

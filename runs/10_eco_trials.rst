@@ -59,3 +59,23 @@ ECO B, rounding
 ---------------
 
 An earlier state of ``flow/eco_b.tcl`` ran on the same base, without ECO A. It added the 99 cells of the rounding logic, mapped on their own from the patched halfband2, and 4 antenna diodes, moved no cell, and moved the 58 loads of sample_data to the rounded nets. A proof with Yosys of the next-state logic of the 100 registers that read halfband2's output, against the resynthesized A+B netlist, passed, and failed as it must against the base netlist. Setup slack at slow from the output registers went from 4.862 to 2.221 ns. The script's summary gave worst setup at slow +0.202 ns before and -0.013 ns after, hold +0.149 / +0.026 ns before and +0.172 / +0.027 ns after, with no capacitance or slew miss. The path behind the -0.013 ns was not read. The script was edited while that run went on, which stopped it at its report, so the current script has not run end to end.
+
+Second trial, scripts of commit 6247279
+---------------------------------------
+
+Both scripts ran again on the same development base, in a clone of commit 6247279, while the make signoff run of that commit went on (``NUM_THREADS=6``). Its base stages have the same inputs as the development run, and its own checks gave the same figures.
+
+ECO A added 110 cells (14 flops, the 72 cells of the remapped cones, 15 buffers of the repair round and 9 antenna diodes), removed 15, resized and moved none, and routed 250 nets with new guides. All 14 new flops joined chain 4, beside them, and 24 flops were then handed across the strip borders, each to a member of the next chain 4.7 to 15.7 um away, which left the clk chains at 956 flops and one at 957. The repair round after extraction added 15 buffers on 9 nets over the fanout limit. ``signoff run signoff/lanciano_ddc_eco_a.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,frozen,placement,macros,grid,routing,antenna,goals,size,structure`` passed every check it ran but goals, which could not find the bench figures that this selection does not measure (setup +0.335 ns, hold +0.039 ns, routing 6 of 6). The Min_Area markers are gone, since the database is now written before extraction. ``flow/check_floorplan.tcl`` passed on the database, with the clk chains balanced (956, 956, 956, 956, 957, 956, 956) and 7,134 of 7,134 scan flops stitched. ``--only equiv`` passed.
+
+ECO B on that database added 100 cells (the 99 of the rounding and one antenna diode), moved none and routed 147 nets; no repair was needed after extraction. Setup slack at slow from the halfband2 output registers went from 4.845 to 2.294 ns on the script's extraction. A sign-off run of the timing and layout checks and equiv passed all 16 others and failed equiv::
+
+    ERROR equiv        5 of 6 items passed, 157 s
+            error registers: 1 of 7138 registers' next states are undecided: u_window.product_imag[12]
+
+The register is the window multiplier's output. With ECO B the rounding feeds that multiplier, so its register is in the cone of the change: in the database the base's multiplier follows the new rounding cells, and in the resynthesized A+B netlist synthesis builds rounding and multiplier afresh. The check runs ``&fraig -x -C 50000; &sat -a -z -C 50000`` in ABC (``abc.log.cmd`` of its folder). Three attempts followed:
+
+1. ``patience = 40`` in a copy of the configuration: the check ran the same command with the same 50,000 conflicts, and left the same point.
+2. ``(* keep *)`` on the rounded sample in a copy of the B patch, so that synthesis keeps it as a net ahead of the multiplier: the same point stayed undecided (83 s).
+3. ABC's SAT solver alone on the check's remaining miter (``abc.rest.aig``, 2,883 outputs) with 1,000,000 conflicts: proved equal in 421,290 conflicts and 78 s.
+
+The equivalence holds, and the check cannot decide it within its fixed limit. ``signoff/pending`` therefore lists ``lanciano_ddc_eco_ab:equiv:registers`` as a tool row, and ``make check-equiv-points`` (``flow/equiv_point.sh``) repeats the third attempt on each sign-off run's miter as the stand-in check, and rejects a miter that differs.

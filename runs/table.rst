@@ -136,3 +136,53 @@ WNS and TNS are setup slack at the slow corner in ns; hold, overflow and DRC are
      - 9,836 Min_Area and 12 spacing markers (database written after extraction)
      - 106 cells added, 0 moved
      - ECO trials
+   * - ECO A and ECO A+B on the development base, second trial
+     - 6247279
+     - ECO A: sign-off of timing and layout, equiv; ECO A+B: the same
+     - A +0.335, A+B +0.315 after extraction
+     - 
+     - A +0.039, A+B +0.036
+     - 
+     - 0 router markers; DRC not run
+     - A 110 cells added, A+B 100 (script's count), 0 moved
+     - ECO trials
+   * - make signoff with the closure fixes, base
+     - 6247279
+     - whole sign-off (main DRC rules), own checks, views; SIGNOFF PASS
+     - +0.341 after extraction
+     - 0
+     - +0.039 at fast
+     - 0
+     - 0 router markers; DRC clean (main rules)
+     - 1,026,861 (sign-off)
+     - make signoff with the closure fixes
+   * - same run, ECO A
+     - 6247279
+     - whole sign-off (main DRC rules), own checks, views; SIGNOFF PASS
+     - +0.335 after extraction
+     - 0
+     - +0.039 at fast
+     - 0
+     - 0 router markers; DRC clean (main rules)
+     - 1,028,433; 101 cells added, 0 moved (sign-off's count)
+     - ECO A
+   * - same run, ECO A+B
+     - 6247279
+     - whole sign-off (main DRC rules), own checks, views; SIGNOFF FAIL on equiv alone (1 register undecided)
+     - +0.315 after extraction
+     - 0
+     - +0.036 at fast
+     - 0
+     - 0 router markers; DRC clean (main rules)
+     - 1,029,402; 99 cells added, 0 moved (sign-off's count)
+     - ECO A+B
+   * - ECO A+B database of that run, signed off again with the tool row
+     - 1967ba9
+     - whole sign-off (main DRC rules); SIGNOFF OPEN on the tool row
+     - +0.315
+     - 0
+     - +0.036
+     - 0
+     - 0 router markers; DRC clean (main rules)
+     - as above
+     - ECO A+B
