@@ -31,7 +31,7 @@ Every figure below comes from the one `make signoff` run of commit 6247279 (8 th
 | Router markers, antennas | none | 0 and 0 | 0 and 0 | 0 and 0 |
 | LVS, DRC (main rules) | clean | pass, pass | pass, pass | pass, pass |
 | Equivalence with the (patched, resynthesized) RTL's netlist | proved | pass | pass | 1 register undecided at the check's 50,000 conflicts (tool row); proved equal by `make check-equiv-points` |
-| Frozen against the database before | macros, pins, pin order, outline, grid, clock tree | | pass | pass, against ECO A |
+| Frozen against the database before | ports, pins, pin order, outline, clock tree, TopMetal1 and TopVia1 of the grid; no cell moved | | pass | pass, against ECO A |
 | ECO cells added, moved | at most 150, 300 | | 101 and 0 (sign-off's count; 110 with antenna diodes) | 99 and 0 (sign-off's count; 100 with one antenna diode) |
 | Power at the workload | | 112.4 mW | 112.4 mW | 112.5 mW |
 
@@ -39,7 +39,7 @@ The base's release run, `signoff run signoff/lanciano_ddc.toml --release` on the
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its three databases are those that `make signoff` built from a clean checkout of commit 6247279; the commits after it add the equivalence-point check, the tool row, records and documents, and change no script, constraint, source or patch that a database is built from.
+Release 1.0 is commit af494f0, tagged `v1.0`. Its three databases are those that `make signoff` built from a clean checkout of commit 6247279; the commits after it add the equivalence-point check, the tool row, records and documents, and change no script, constraint, source or patch that a database is built from.
 
 | Database | Written by make signoff to | Views (`make views`, `views-eco-a`, `views-eco-ab`) | Stepping | Sign-off |
 |---|---|---|---|---|
@@ -79,7 +79,7 @@ On an ECO database the same checks read its chain list, patched RTL and extracti
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
-`.ci/run` is the test command. After the model's self-checks it runs two sides of `make ci` side by side: the function checks (`signoff run signoff/lanciano_ddc.toml --only lock,design,bench,coverage,mutants`, and design, bench, coverage and mutants on the patched sources of ECO A and ECO A+B), and the flow through global placement and scan stitching with its own checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check `flow/check_floorplan.tcl` with the bad input it must reject, and `signoff run --early` on the placed database. It passed in 17 minutes 29 seconds in a fresh clone of commit 6247279 with an empty HOME, on 4 threads beside a running flow. The goals are judged by `make signoff`, because the die area needs the layout.
+`.ci/run` is the test command. After the model's self-checks it runs two sides of `make ci` side by side: the function checks (`signoff run signoff/lanciano_ddc.toml --only lock,design,bench,coverage,mutants`, and design, bench, coverage and mutants on the patched sources of ECO A and ECO A+B), and the flow through global placement and scan stitching with its own checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check `flow/check_floorplan.tcl` with the bad input it must reject, and `signoff run --early` on the placed database. It passed in 15 minutes 34 seconds in a fresh clone of commit af494f0 with an empty HOME, on 8 threads, and in 17 minutes 29 seconds at commit 6247279 on 4 threads beside a running flow. The goals are judged by `make signoff`, because the die area needs the layout.
 
 ## Layout of the repository
 
