@@ -183,6 +183,21 @@ check-equiv-points-fault:
 	  echo "the equivalence point check passed a miter that differs"; exit 1; \
 	else echo "the equivalence point check rejected a miter that differs, as it must"; fi
 
+# the kit's extra DRC rules
+# A release run leaves them out for a design of this size and they take hours,
+# so they are not part of make signoff. Each runs on one handed-over GDS, by
+# hand beside the later stages, and never starts the flow.
+.PHONY: drc-extra-base drc-extra-eco-a drc-extra-eco-ab
+DRC_EXTRA = @test -f $(1)/6_final.gds || { echo "$(1)/6_final.gds is missing"; exit 1; }; \
+	signoff run signoff/lanciano_ddc_drc.toml -D flow=$(1) --only drc --out build/signoff/drc_extra_$(2)
+
+drc-extra-base:
+	$(call DRC_EXTRA,$(FLOW),base)
+drc-extra-eco-a:
+	$(call DRC_EXTRA,$(ECO_A)/flow,eco_a)
+drc-extra-eco-ab:
+	$(call DRC_EXTRA,$(ECO_AB)/flow,eco_ab)
+
 # own checks of an ECO database
 # The base's own checks, each on the ECO's database, chain list, patched
 # RTL and netlist: scan flush, reset X, the floorplan and scan check, the
@@ -493,13 +508,21 @@ ECO_AB_RTL_FILES = $(wildcard $(shell cat $(ECO_AB)/rtl.f 2>/dev/null)) $(wildca
 eco_ab_stamp = mkdir -p $(ECO_AB_STAMPS) $(ECO_AB_LOGS); md5sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_AB_STAMPS)/synth.md5: $(ECO_AB)/design.json FORCE
-	@$(call eco_ab_stamp,flow/synth.tcl $(ECO_AB)/rtl.f $(ECO_AB_RTL_FILES))
+	@$(call eco_ab_stamp,flow/synth.tcl flow/eco_b_reference.tcl $(ECO_AB)/rtl.f $(ECO_AB_RTL_FILES))
 $(ECO_AB_STAMPS)/layout.md5: $(ECO_AB)/design.json $(ECO_A)/flow/6_final.gds FORCE
-	@$(call eco_ab_stamp,flow/eco_b.tcl flow/eco_b_logic.tcl flow/eco.tcl flow/stream.py $(COMMON) $(SDC_FUNC) $(ECO_AB)/src/rtl/halfband2.sv $(ECO_A)/flow/6_final.odb)
+	@$(call eco_ab_stamp,flow/eco_b.tcl flow/eco_b_logic.tcl flow/eco.tcl flow/stream.py $(COMMON) $(SDC_FUNC) $(ECO_AB)/src/rtl/halfband2_rounding.sv $(ECO_AB)/src/rtl/halfband2.sv $(ECO_A)/flow/6_final.odb)
 
+# The reference for equivalence is synthesized with the rounding as a black
+# box, so that ABC builds the window multiplier from opaque inputs, as in the
+# base, and the rounding is mapped alone, as the ECO maps it. Both halves are
+# then flattened into one netlist.
 $(ECO_AB)/synth/lanciano_ddc.v: $(ECO_AB_STAMPS)/synth.md5
-	SYNTH_OUT=$(ECO_AB)/synth RTL_LIST=$(ECO_AB)/rtl.f yosys -q -l $(ECO_AB_LOGS)/1_synth.log -c flow/synth.tcl > /dev/null \
+	{ echo '--blackboxed-module halfband2_rounding'; cat $(ECO_AB)/rtl.f; } > $(ECO_AB)/synth_rtl.f
+	SYNTH_OUT=$(ECO_AB)/synth_outer RTL_LIST=$(ECO_AB)/synth_rtl.f yosys -q -l $(ECO_AB_LOGS)/1_synth.log -c flow/synth.tcl > /dev/null \
 	  || { tail -n 20 $(ECO_AB_LOGS)/1_synth.log; exit 1; }
+	SYNTH_OUT=$(ECO_AB)/synth SYNTH_OUTER=$(ECO_AB)/synth_outer ROUNDING_SOURCE=$(ECO_AB)/src/rtl/halfband2_rounding.sv \
+	  yosys -q -l $(ECO_AB_LOGS)/1_synth_rounding.log -c flow/eco_b_reference.tcl > /dev/null \
+	  || { tail -n 20 $(ECO_AB_LOGS)/1_synth_rounding.log; exit 1; }
 	@cat $(ECO_AB)/synth/cells.txt
 
 $(ECO_AB)/flow/6_final.gds: $(ECO_AB_STAMPS)/layout.md5

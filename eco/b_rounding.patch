@@ -1,25 +1,72 @@
 --- a/rtl/halfband2.sv
 +++ b/rtl/halfband2.sv
-@@ -172,6 +172,18 @@
+@@ -172,6 +172,26 @@
      end
    end
  
 -  assign sample_data = {sample_q, sample_i};
-+  // round half to even from the guard and sticky bits; the output never
-+  // reaches full scale, but the clamp keeps 32767 from wrapping
-+  logic               round_up_i;
-+  logic               round_up_q;
++  // round half to even from the guard and sticky bits
++  // The rounding is a module of its own, so that synthesis can map it apart
++  // from the window multiplier that it feeds, as the ECO does.
 +  logic signed [15:0] rounded_i;
 +  logic signed [15:0] rounded_q;
 +
-+  assign round_up_i = guard_i & (sticky_i | sample_i[0]) & (sample_i != 16'sh7fff);
-+  assign round_up_q = guard_q & (sticky_q | sample_q[0]) & (sample_q != 16'sh7fff);
-+  assign rounded_i  = sample_i + 16'(round_up_i);
-+  assign rounded_q  = sample_q + 16'(round_up_q);
++  halfband2_rounding u_rounding_i (
++    .truncated(sample_i),
++    .guard    (guard_i),
++    .sticky   (sticky_i),
++    .rounded  (rounded_i)
++  );
++
++  halfband2_rounding u_rounding_q (
++    .truncated(sample_q),
++    .guard    (guard_q),
++    .sticky   (sticky_q),
++    .rounded  (rounded_q)
++  );
 +
 +  assign sample_data = {rounded_q, rounded_i};
  
  endmodule
+--- /dev/null
++++ b/rtl/halfband2_rounding.sv
+@@ -0,0 +1,16 @@
++(* keep_hierarchy *)
++module halfband2_rounding (
++  input  logic signed [15:0] truncated,
++  input  logic               guard,
++  input  logic               sticky,
++  output logic signed [15:0] rounded
++);
++
++  // The output never reaches full scale, but the hold keeps 32767 from
++  // wrapping.
++  logic round_up;
++
++  assign round_up = guard & (sticky | truncated[0]) & (truncated != 16'sh7fff);
++  assign rounded  = truncated + 16'(round_up);
++
++endmodule
+--- a/flow/rtl.f
++++ b/flow/rtl.f
+@@ -9,6 +9,7 @@
+ rtl/mixer.sv
+ rtl/halfband1_channel.sv
+ rtl/halfband1.sv
++rtl/halfband2_rounding.sv
+ rtl/halfband2.sv
+ rtl/overlap_buffer.sv
+ rtl/window.sv
+--- a/design.json
++++ b/design.json
+@@ -12,6 +12,7 @@
+     "rtl/mixer.sv",
+     "rtl/halfband1_channel.sv",
+     "rtl/halfband1.sv",
++    "rtl/halfband2_rounding.sv",
+     "rtl/halfband2.sv",
+     "rtl/overlap_buffer.sv",
+     "rtl/window.sv",
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -99,10 +99,10 @@

@@ -1,5 +1,5 @@
 set checkpoint [expr {[info exists ::env(ECO_B_INPUT)] ? $::env(ECO_B_INPUT) : "build/eco_a/flow/6_final.odb"}]
-set rounding_source [expr {[info exists ::env(ECO_B_SOURCE)] ? $::env(ECO_B_SOURCE) : "build/eco_ab/src/rtl/halfband2.sv"}]
+set rounding_source [expr {[info exists ::env(ECO_B_SOURCE)] ? $::env(ECO_B_SOURCE) : "build/eco_ab/src/rtl/halfband2_rounding.sv build/eco_ab/src/rtl/halfband2.sv"}]
 source flow/lib.tcl
 set flow_dir [expr {[info exists ::env(ECO_B_OUT)] ? $::env(ECO_B_OUT) : "build/eco_ab/flow"}]
 set report_dir $flow_dir/reports

@@ -1,6 +1,6 @@
 yosys -import
 
-set source [expr {[info exists ::env(ECO_B_SOURCE)] ? $::env(ECO_B_SOURCE) : "build/eco_ab/src/rtl/halfband2.sv"}]
+set sources [expr {[info exists ::env(ECO_B_SOURCE)] ? $::env(ECO_B_SOURCE) : "build/eco_ab/src/rtl/halfband2_rounding.sv build/eco_ab/src/rtl/halfband2.sv"}]
 set out $::env(ECO_B_LOGIC_OUT)
 file mkdir $out
 
@@ -8,7 +8,7 @@ set stdcell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_s
 read_liberty -lib $stdcell_lib
 
 # patched halfband2, elaborated as flow/synth.tcl does
-read_slang $source --top halfband2 -D SYNTHESIS --ignore-assertions
+read_slang {*}$sources --top halfband2 -D SYNTHESIS --ignore-assertions
 hierarchy -check -top halfband2
 yosys proc
 flatten

@@ -56,10 +56,3 @@ reason = "the clk side of the packet FIFO is out of reset, taken to clk_acq to r
 scheme = "qualified"
 from = ["u_link.u_packet_fifo.*", "u_link.u_segment_fifo.*"]
 reason = "FIFO words are written in one domain and read in the other only behind the synchronized Gray pointers"
-
-# The kit's extra DRC rules are left out, as a release run leaves them out for
-# a design of over 10,000 cells; the main rules run in full. With them, DRC of
-# one database took 9,284 s (make signoff of commit 32e2104, clean), too long
-# for three databases in one make signoff. Every run prints this setting.
-[decks]
-extra_rules = false

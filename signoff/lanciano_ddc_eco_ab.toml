@@ -1,4 +1,4 @@
-include = ["signoff/lanciano_ddc.limits.toml", "signoff/power_sources.toml", "signoff/lanciano_ddc.common.toml"]
+include = ["signoff/lanciano_ddc.limits.toml", "signoff/power_sources.toml", "signoff/lanciano_ddc.common.toml", "signoff/lanciano_ddc.decks.toml"]
 design = "build/eco_ab/design.json"
 patience = 4
 
