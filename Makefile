@@ -131,6 +131,33 @@ signoff-early: $(FLOW)/4_scan.odb
 signoff-function-eco: eco-a-src eco-ab-src
 	signoff run signoff/lanciano_ddc_eco_a.toml --only design,bench,coverage,mutants --out build/signoff/function_eco_a
 	signoff run signoff/lanciano_ddc_eco_ab.toml --only design,bench,coverage,mutants --out build/signoff/function_eco_ab
+	$(MAKE) --no-print-directory prove-persistence prove-persistence-fault
+
+# mutant 90 of ECO A
+# The mutant loads the trigger's copy of the persistence field on every clk
+# edge but the last of the frame. The field changes only between cadence 66
+# and 67 and is read only at the slot, so no input tells the mutant from the
+# design. The proof binds a shadow register with the mutant's enable beside the
+# copy, on each ECO's sources, and the fault loads the shadow at cadence 66,
+# which the proof must reject.
+PROOF_DIR := build/proof_persistence
+.PHONY: prove-persistence prove-persistence-fault
+prove-persistence: eco-a-src eco-ab-src
+	flow/prove_persistence.sh build/eco_a/rtl.f tb/persistence_enable_check.sv $(PROOF_DIR)/eco_a
+	flow/prove_persistence.sh build/eco_ab/rtl.f tb/persistence_enable_check.sv $(PROOF_DIR)/eco_ab
+
+prove-persistence-fault: eco-a-src
+	@mkdir -p $(PROOF_DIR)
+	@sed "s/end else if (!(&cadence)) begin/end else if (cadence == LOG2N'(66)) begin/" tb/persistence_enable_check.sv > $(PROOF_DIR)/fault_check.sv
+	@! cmp -s tb/persistence_enable_check.sv $(PROOF_DIR)/fault_check.sv || { echo "no load enable found in the checker"; exit 1; }
+	@if flow/prove_persistence.sh build/eco_a/rtl.f $(PROOF_DIR)/fault_check.sv $(PROOF_DIR)/fault > $(PROOF_DIR)/fault.log 2>&1; then \
+	  echo "the persistence proof passed a shadow that loads at cadence 66"; exit 1; \
+	fi
+	@if grep -q 'Assert failed' $(PROOF_DIR)/fault.log; then \
+	  echo "the persistence proof rejected a shadow that loads at cadence 66, as it must"; \
+	else \
+	  cat $(PROOF_DIR)/fault.log; echo "the persistence proof failed, but not on its assertion"; exit 1; \
+	fi
 
 ci: model-check signoff-function signoff-function-eco ci-flow signoff-early
 
@@ -147,7 +174,7 @@ OWN_CHECKS := check-power-sources scan-flush scan-flush-fault reset-x reset-x-fa
 signoff:
 	status=0; \
 	$(MAKE) -k -j 6 signoff-record signoff-record-eco-a signoff-record-eco-ab own-checks-all own-checks-eco-a own-checks-eco-ab || status=1; \
-	$(MAKE) -k check-equiv-points check-equiv-points-fault || status=1; \
+	$(MAKE) -k check-equiv-points check-equiv-points-fault prove-persistence prove-persistence-fault || status=1; \
 	exit $$status
 
 signoff-record: gds
