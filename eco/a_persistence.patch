@@ -582,10 +582,10 @@
  following the specification's rules for refused writes, table loads and
 @@ -158,7 +171,13 @@
     * - ``gate_off``
-      - trigger disabled while every frame fires, re-armed while off, enabled again
-      - R-1, DR-2
--     - decisions stop at the grid cycle, capture waits in READY, reserved field reads 0
-+     - decisions stop at the grid cycle, capture waits in READY, persistence 3 written with the stop and kept at the restart, so the fourth eligible frame decides first
+      - trigger disabled while every frame fires, re-armed while off, enabled again with a status request at cadence 72 of the period before the start
+      - R-1, DR-2, Lanciano-DDC specification, Starting and stopping
+-     - decisions stop at the grid cycle, capture waits in READY, trigger_run still 0 in the status that returns before the start, reserved field reads 0
++     - decisions stop at the grid cycle, capture waits in READY, trigger_run still 0 in the status that returns before the start, persistence 3 written with the stop and kept at the restart, so the fourth eligible frame decides first
 +   * - ``persistence``
 +     - runs of 1 to 7 violating frames under each persistence value, changes of the field during a run, a bad pair and one clean frame inside runs, a trigger stop after two frames of a run under p = 3
 +     - Lanciano-DDC specification, Persistence

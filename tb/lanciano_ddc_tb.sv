@@ -377,6 +377,7 @@ module lanciano_ddc_tb;
 
   // xtrig_out against the decision slots
   int clk_reset_edges = 0;
+  realtime clk_rise = 0.0;
 
   function automatic void check_xtrig();
     bit expected = 1'b0;
@@ -403,6 +404,7 @@ module lanciano_ddc_tb;
 
   always @(posedge clk) begin
     total_cycles++;
+    clk_rise = $realtime;
     if (!rst_n) begin
       clk_reset_edges++;
       if (clk_reset_edges > 1 && xtrig_out !== 1'b0)
@@ -410,6 +412,13 @@ module lanciano_ddc_tb;
     end else begin
       clk_reset_edges = 0;
     end
+  end
+
+  // xtrig_out at rst_n assertion
+  always @(negedge rst_n) begin
+    #0.1;
+    if (!rst_n && xtrig_out !== 1'b0)
+      fail("xtrig_out still high 0.1 ns after rst_n fell");
   end
 
   // pkt_axis driver state
@@ -881,11 +890,24 @@ module lanciano_ddc_tb;
   endtask
 
   // rst_n alone, asserted between clock edges
-  task automatic clk_reset_pulse(int length);
+  task automatic clk_reset_pulse(int length, bit in_pulse = 1'b0);
     int aborted_before;
     bit was_inside;
+    int tries = 0;
     @(posedge clk_acq);
     #(acq_period * 0.3);
+
+    // With in_pulse, rst_n falls while xtrig_out is high and more than 3 ns
+    // before the next clk edge, so a reset that waits for clk shows at the port.
+    while (in_pulse && !(xtrig_out === 1'b1 && $realtime - clk_rise > 0.1 && $realtime - clk_rise < clk_period * 0.6)) begin
+      if (++tries > 2000) begin
+        fail("no xtrig_out pulse to assert rst_n in");
+        break;
+      end
+      @(posedge clk_acq);
+      #(acq_period * 0.3);
+    end
+
     was_inside = (parse_state != PARSE_IDLE);
     aborted_before = aborted_packets;
     rst_n = 1'b0;
@@ -1702,6 +1724,15 @@ module lanciano_ddc_tb;
     at_cycle(next_cadence(2));
     restart = complete_segments;
     write_register(TRIGGER_CONTROL, 32'h31);
+
+    // trigger_run read back between the broadcast and the start
+    // A status that came back after the grid cycle would skip the run bit, so
+    // its arrival is checked as well.
+    at_cycle(next_cadence(POINTS / 2 + 8));
+    request_status(CHECK_STATE, STATE_READY);
+    if (status_log[$].header_cycle >= trigger_edges[$])
+      fail("status requested before the trigger start arrived after it");
+
     wait_segments(restart + 2, 20000);
     request_status();
     finish_run(1'b1, 4);
@@ -1713,12 +1744,12 @@ module lanciano_ddc_tb;
     tready_mode = 1;
     wait_segments(2, 20000);
 
-    // rst_n with a segment stalled half way
+    // rst_n inside an xtrig_out pulse with a segment stalled half way
     wait_payload(2, 20);
     tready_force = 0;
     repeat (30)
       @(posedge clk_acq);
-    clk_reset_pulse(40);
+    clk_reset_pulse(40, 1'b1);
     tready_force = -1;
     tready_mode = 0;
     expect_reset_status();
