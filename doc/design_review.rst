@@ -42,7 +42,7 @@ The plan was reviewed against the requirements before design work, in three inde
      - Hold at the SRAM inputs binds at the slow corner, and a 0.4 ns early SRAM clock group failed by 0.3 to 0.6 ns on about 630 inputs.
      - serious
      - The clk pin is at the north centre, each macro clock is tapped a few levels above its pin registers' leaves for a lead of about 1.0 ns, aimed again on global-route parasitics at both corners, and the rest takes delay cells (at most 650). The overlap buffer's macro has a clock gate of its own.
-     - ``make own-checks`` in the run from a clean checkout of commit 32e2104 (``runs/``, make signoff): hold met with 127 delay cells, 11 of 15 leads in the band and four short (0.34 to 0.59 ns). In the make signoff run of commit 6247279 with the closure fixes (``runs/``, make signoff with the closure fixes): all 15 lead by 0.84 to 1.09 ns at slow and 0.33 to 0.42 ns at fast, with 14 delay cells, as on the development run before it.
+     - ``make own-checks`` in the run from a clean checkout of commit 32e2104 (``runs/``, make signoff): hold met with 127 delay cells, 11 of 15 leads in the band and four short (0.34 to 0.59 ns). In the make signoff run of commit 6247279 with the closure fixes (``runs/``, make signoff with the closure fixes): all 15 lead by 0.84 to 1.09 ns at slow and 0.33 to 0.42 ns at fast, with 14 delay cells, as on the development run before it and in the make signoff run of commit 1f2eafd, which built the same base (``runs/``, release 1.1).
    * - DR-7
      - The frame read start gave a read-after-write distance of 1, not 2, which put the latency one clock off.
      - minor

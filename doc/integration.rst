@@ -65,7 +65,7 @@ The static drop is analysed with the supply fed only where the chip's straps lan
 
 Each crossing of a strap with a TopMetal1 stripe of its own net is one feed point, which gives 300 points on VDD and 250 on VSS. ``flow/power_sources.tcl`` computes them from the grid into ``signoff/power_sources.toml``, and ``make check-power-sources`` fails when the committed points no longer match the grid.
 
-With the supply fed at those points, the static drop inside the block was 0.139% (1.67 mV) on the base in the make signoff run of commit 6247279 (``runs/``, make signoff with the closure fixes), at the workload's power of 112.4 mW; the run of commit 32e2104 gave 0.16% on VDD and 0.11% on VSS at 104.9 mW. Of the 3% allowed on each rail, the block uses about a twentieth and leaves the rest to the chip's grid above the strap landings, which the block's analysis does not include.
+With the supply fed at those points, the static drop inside the block was 0.139% (1.67 mV) on the base in the make signoff runs of commits 6247279 and 1f2eafd, which built the same base (``runs/``, release 1.1), at the workload's power of 112.4 mW; the run of commit 32e2104 gave 0.16% on VDD and 0.11% on VSS at 104.9 mW. Of the 3% allowed on each rail, the block uses about a twentieth and leaves the rest to the chip's grid above the strap landings, which the block's analysis does not include.
 
 Clocks
 ======
@@ -88,7 +88,7 @@ Clocks
 
 clk and clk_acq are asynchronous to each other. Every path between them passes a synchronizer or the Gray-coded pointers of a FIFO, so the chip needs no timing relation between the two. The insertion delay of each tree is measured by ``make own-checks`` on the extracted final database. Because the port budgets count from the mean clock arrival at the registers, the chip balances its clock to that mean.
 
-.. list-table:: Insertion delay at the registers, base (make signoff of commit 6247279, ``make own-checks``)
+.. list-table:: Insertion delay at the registers, base (make signoff of commit 1f2eafd, ``make own-checks``)
    :header-rows: 1
 
    * - Clock
@@ -126,7 +126,7 @@ Input and output budgets are given against the mean clock arrival at the registe
      - 0.00, 4.50 ns
      - 0.00, 4.50 ns
 
-Sign-off timed every port against these budgets in both modes at slow, typical and fast, and met them on the base, ECO A and ECO A+B in the make signoff run of commit 6247279 (worst setup +0.341 ns and worst hold +0.039 ns over all paths of the base).
+Sign-off timed every port against these budgets in both modes at slow, typical and fast, and met them on the base, ECO A and ECO A+B in the make signoff run of commit 1f2eafd (worst setup +0.341 ns and worst hold +0.039 ns over all paths of the base).
 
 rst_n and rst_acq_n are asynchronous. Each is released inside the block through the reset synchronizer of its domain, so the chip can release them at any time.
 

@@ -46,18 +46,18 @@ lanciano_ddc_eco_ab,bench_dc_spur_truncated_dbfs,-96.4
 lanciano_ddc_eco_ab,bench_decision_interval_cycles,128
 lanciano_ddc_eco_ab,bench_fft_points,128
 lanciano_ddc_eco_ab,bench_trigger_latency_cycles,167
-lanciano_ddc_eco_ab,cell_area_um2,1.0294e+06
+lanciano_ddc_eco_ab,cell_area_um2,1.02949e+06
 lanciano_ddc_eco_ab,core_area_um2,4.20397e+06
 lanciano_ddc_eco_ab,decision_interval_margin_cycles,0
 lanciano_ddc_eco_ab,die_area_um2,4.32675e+06
 lanciano_ddc_eco_ab,excepted_endpoints,3412
 lanciano_ddc_eco_ab,exceptions,16
-lanciano_ddc_eco_ab,hold_slack_ns,0.035722
+lanciano_ddc_eco_ab,hold_slack_ns,0.038895
 lanciano_ddc_eco_ab,max_delays_ns,8.7
 lanciano_ddc_eco_ab,period_ns,8.7
-lanciano_ddc_eco_ab,power_mw,112.49
-lanciano_ddc_eco_ab,setup_slack_ns,0.314882
-lanciano_ddc_eco_ab,synth_cells,41905
+lanciano_ddc_eco_ab,power_mw,112.496
+lanciano_ddc_eco_ab,setup_slack_ns,0.308513
+lanciano_ddc_eco_ab,synth_cells,42000
 lanciano_ddc_eco_ab,timed_endpoints,32891
 lanciano_ddc_eco_ab,trigger_latency_margin_cycles,137
-lanciano_ddc_eco_ab,wire_length_um,2.629e+06
+lanciano_ddc_eco_ab,wire_length_um,2.62982e+06

@@ -186,3 +186,33 @@ WNS and TNS are setup slack at the slow corner in ns; hold, overflow and DRC are
      - 0 router markers; DRC clean (main rules)
      - as above
      - ECO A+B
+   * - make signoff from a clean checkout (release 1.1), base
+     - 1f2eafd
+     - whole sign-off (main DRC rules), own checks, views; SIGNOFF PASS; netlist and DEF as at af494f0
+     - +0.341 after extraction
+     - 0
+     - +0.039 at fast
+     - 0
+     - 0 router markers; DRC clean (main rules)
+     - 1,026,861
+     - release 1.1
+   * - same run, ECO A
+     - 1f2eafd
+     - whole sign-off (main DRC rules), own checks, views; SIGNOFF PASS; netlist and DEF as at af494f0
+     - +0.335 after extraction
+     - 0
+     - +0.039 at fast
+     - 0
+     - 0 router markers; DRC clean (main rules)
+     - 1,028,433; 101 cells added, 0 moved (sign-off's count)
+     - release 1.1
+   * - same run, ECO A+B, rounding kept apart in the reference
+     - 1f2eafd
+     - whole sign-off (main DRC rules), own checks, views; SIGNOFF PASS (equiv 6 of 6)
+     - +0.309 after extraction
+     - 0
+     - +0.039 at fast
+     - 0
+     - 0 router markers; DRC clean (main rules)
+     - 1,029,489; 107 cells added, 0 moved (sign-off's count)
+     - release 1.1
