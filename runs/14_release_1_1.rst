@@ -252,15 +252,15 @@ Extra DRC rules
      - 0, ``PASS  drc  3 of 3 items passed, 5740 s``
      - 03:32 to 05:07
    * - ECO A
-     - 
-     - still running when this was written
-     - from 04:09
+     - 862
+     - 0, ``PASS  drc  3 of 3 items passed, 5547 s``
+     - 04:08 to 05:41
    * - ECO A+B
-     - 
-     - still running when this was written
-     - from 04:29
+     - 862
+     - 0, ``PASS  drc  3 of 3 items passed, 5084 s``
+     - 04:28 to 05:53
 
-The sign-off runs of the same GDS ran the 590 main rules alone, with no marker, in 1,095 s (base), 1,568 s (ECO A) and 1,197 s (ECO A+B).
+Each run first held its GDS to the database (no shape missing, no cell differing) and found no marker in any of the kit's rule groups, so no script needed a fix. As in every run of the deck here, the SRAM macros are black boxes and density was not checked. The sign-off runs of the same GDS ran the 590 main rules alone, with no marker, in 1,095 s (base), 1,568 s (ECO A) and 1,197 s (ECO A+B). The three runs shared the machine with the ECO stages, the sign-off runs and CI.
 
 Not run, weak or open
 ---------------------

@@ -216,3 +216,13 @@ WNS and TNS are setup slack at the slow corner in ns; hold, overflow and DRC are
      - 0 router markers; DRC clean (main rules)
      - 1,029,489; 107 cells added, 0 moved (sign-off's count)
      - release 1.1
+   * - extra-rule DRC of that run's three GDS (``make drc-extra-base``, ``-eco-a``, ``-eco-ab``)
+     - 1f2eafd
+     - drc with the main and extra rules, 862 rules each; pass on all three
+     - 
+     - 
+     - 
+     - 
+     - 0 markers on base, ECO A and ECO A+B (5,740 s, 5,547 s, 5,084 s)
+     - 
+     - release 1.1

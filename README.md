@@ -4,7 +4,7 @@ Lanciano-DDC is a flat IHP SG13G2 block of the acquisition ASIC. It down-convert
 
 ![Layout of the base, make signoff of commit 1f2eafd](runs/layout.png)
 
-The base, ECO A (trigger persistence) and ECO A+B (round half to even at the decimator) are signed off. `make signoff` from a clean checkout of commit 1f2eafd ended in SIGNOFF PASS for lanciano_ddc, lanciano_ddc_eco_a and lanciano_ddc_eco_ab, and every own check passed on each database (`runs/14_release_1_1.rst`). ECO A+B's equivalence is now proved by sign-off itself, because the A+B reference is synthesized with the rounding kept apart from the window multiplier, as the ECO builds it. The base and ECO A were rebuilt with the same netlists and DEF as in release 1.0. The kit's extra DRC rules passed on the base's GDS; the runs on the two ECO GDS are recorded below.
+The base, ECO A (trigger persistence) and ECO A+B (round half to even at the decimator) are signed off. `make signoff` from a clean checkout of commit 1f2eafd ended in SIGNOFF PASS for lanciano_ddc, lanciano_ddc_eco_a and lanciano_ddc_eco_ab, and every own check passed on each database (`runs/14_release_1_1.rst`). ECO A+B's equivalence is now proved by sign-off itself, because the A+B reference is synthesized with the rounding kept apart from the window multiplier, as the ECO builds it. The base and ECO A were rebuilt with the same netlists and DEF as in release 1.0. The kit's extra DRC rules passed on each of the three GDS (862 rules, no marker).
 
 ## Targets and results
 
@@ -30,6 +30,7 @@ Every figure below comes from the one `make signoff` run of commit 1f2eafd (8 th
 | Static IR drop at the strap landings | 3% per rail | 0.139% | 0.139% | 0.139% |
 | Router markers, antennas | none | 0 and 0 | 0 and 0 | 0 and 0 |
 | LVS, DRC (main rules) | clean | pass, pass | pass, pass | pass, pass |
+| DRC with the kit's extra rules (`make drc-extra-*`) | clean | pass, 862 rules, 5,740 s | pass, 5,547 s | pass, 5,084 s |
 | Equivalence with the (patched, resynthesized) RTL's netlist | proved | pass | pass | pass |
 | Frozen against the database before | ports, pins, pin order, outline, clock tree, TopMetal1 and TopVia1 of the grid; no cell moved | | pass | pass, against ECO A |
 | ECO cells added, moved | at most 150, 300 | | 101 and 0 (sign-off's count; 110 with antenna diodes) | 107 and 0 |
@@ -39,7 +40,7 @@ Short excerpts of each database's worst paths, loads, slews, skew and leads are 
 
 ## Release 1.1
 
-The release commit is named here once the extra-rule DRC runs of ECO A and ECO A+B are recorded. The three databases are those that `make signoff` built from a clean checkout of commit 1f2eafd. Commit 70d78a1 after it adds bench checks, and the commits after that add records and documents; none changes a script, constraint, source or patch hunk that a database is built from. The bench of 70d78a1 passed sign-off's function checks and gatesim on the three databases of that run.
+The three databases of release 1.1 are those that `make signoff` built from a clean checkout of commit 1f2eafd. Commit 70d78a1 after it adds bench checks, and the commits after that add records and documents; none changes a script, constraint, source or patch hunk that a database is built from. The bench of 70d78a1 passed sign-off's function checks and gatesim on the three databases of that run.
 
 | Database | Written by make signoff to | Views (`make views`, `views-eco-a`, `views-eco-ab`) | Stepping | Sign-off |
 |---|---|---|---|---|
@@ -53,7 +54,7 @@ Release 1.0 is commit af494f0. It delivered the same base and ECO A databases, a
 
 ## Building and testing
 
-The project needs the `signoff` command installed on the machine (version 1.6 or later), which judges every result, and the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy and pytest.
+The project needs the `signoff` command installed on the machine (version 1.6 or later), which judges every result, and the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, sby and Python 3 with NumPy and pytest.
 
     make model      # regenerate the reference model's test cases
     make bench      # the twelve bench runs with Verilator
@@ -101,7 +102,6 @@ The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Open items
 
-- The extra-rule DRC of the base's GDS passed (862 rules, no marker, 5,740 s). Those of ECO A's and ECO A+B's GDS were still running when this was written.
 - The antenna deck with diodes counted more strictly has not been run.
 - Commit 70d78a1's bench checks were judged on the databases of 1f2eafd by the function checks and gatesim, not by a whole `make signoff` at 70d78a1.
 - Sign-off still counts ECO A's mutant 90 as a survivor, since its own proof does not finish on the whole design; `make prove-persistence` proves it unreachable. The survivors 2, 17 and 21 (clips and a clean flag that no input reaches or that never changes eligibility) are as before, and the clamp at 32,767 is unreachable and tested only in the model tests. The extra bench runs (persistence, rounding) count for coverage and mutants, but not at a release.
