@@ -40,7 +40,7 @@ Short excerpts of each database's worst paths, loads, slews, skew and leads are 
 
 ## Release 1.1
 
-The three databases of release 1.1 are those that `make signoff` built from a clean checkout of commit 1f2eafd. Commit 70d78a1 after it adds bench checks, and the commits after that add records and documents; none changes a script, constraint, source or patch hunk that a database is built from. The bench of 70d78a1 passed sign-off's function checks and gatesim on the three databases of that run.
+Release 1.1 is commit c3a968f. Its three databases are those that `make signoff` built from a clean checkout of commit 1f2eafd. Commit 70d78a1 after it adds bench checks, and the commits after that add records and documents; none changes a script, constraint, source or patch hunk that a database is built from. The bench of 70d78a1 passed sign-off's function checks and gatesim on the three databases of that run.
 
 | Database | Written by make signoff to | Views (`make views`, `views-eco-a`, `views-eco-ab`) | Stepping | Sign-off |
 |---|---|---|---|---|
