@@ -262,9 +262,19 @@ Extra DRC rules
 
 Each run first held its GDS to the database (no shape missing, no cell differing) and found no marker in any of the kit's rule groups, so no script needed a fix. As in every run of the deck here, the SRAM macros are black boxes and density was not checked. The sign-off runs of the same GDS ran the 590 main rules alone, with no marker, in 1,095 s (base), 1,568 s (ECO A) and 1,197 s (ECO A+B). The three runs shared the machine with the ECO stages, the sign-off runs and CI.
 
+Repeat at 70d78a1
+-----------------
+
+``make signoff`` ran again on 8 threads in a fresh clone of commit 70d78a1, which adds the bench checks above, with an empty ``build/``. It started at 04:59:27, shared the machine with the extra-rule DRC runs and CI for its first hour, and ended at 07:10:57 with exit 0::
+
+    SIGNOFF PASS lanciano_ddc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS lanciano_ddc_eco_a: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS lanciano_ddc_eco_ab: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every own check passed on each database and every bad input was rejected, with ``check-equiv-points`` and ``prove-persistence``. The synthesized netlists and the final DEF of all three databases have the same md5 sums as in the run of 1f2eafd, and ``runs/signoff.csv`` came out the same. The GDS files differ only in the time stamps that the stream writer puts in them. Its mutant tables are those of the bench of 70d78a1 above: base 27 of 30 and 20 of 20, ECO A and ECO A+B 27 of 30 and 19 of 20 with survivor 90 left.
+
 Not run, weak or open
 ---------------------
 
-- The bench of 70d78a1 was judged on this run's databases by the function checks and gatesim, not by a whole sign-off run.
 - The stricter antenna deck has not been run on these GDS.
 - EST-0026 in 7_clock, the flow's summaries that time scan-enable paths, and the unreachable clamp at 32,767 are as in release 1.0.

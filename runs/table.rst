@@ -226,3 +226,13 @@ WNS and TNS are setup slack at the slow corner in ns; hold, overflow and DRC are
      - 0 markers on base, ECO A and ECO A+B (5,740 s, 5,547 s, 5,084 s)
      - 
      - release 1.1
+   * - make signoff from a clean checkout, repeat with the new bench checks
+     - 70d78a1
+     - whole sign-off of base, ECO A and ECO A+B (main DRC rules), own checks, views; SIGNOFF PASS on all three; netlists and DEF as at 1f2eafd
+     - +0.341, +0.335, +0.309
+     - 0
+     - +0.039 at fast
+     - 0
+     - 0 router markers; DRC clean (main rules)
+     - as at 1f2eafd
+     - release 1.1

@@ -8,7 +8,7 @@ The base, ECO A (trigger persistence) and ECO A+B (round half to even at the dec
 
 ## Targets and results
 
-Every figure below comes from the one `make signoff` run of commit 1f2eafd (8 threads, fresh clone, empty `build/`), recorded in `runs/14_release_1_1.rst`. Timing and electrical figures are sign-off's, over the modes func and shift at slow, typical and fast.
+Every figure below comes from the one `make signoff` run of commit 1f2eafd (8 threads, fresh clone, empty `build/`), recorded in `runs/14_release_1_1.rst`; the repeat at commit 70d78a1 gave the same figures, apart from the mutants that its new bench checks catch. Timing and electrical figures are sign-off's, over the modes func and shift at slow, typical and fast.
 
 | Target | Specification | Base | ECO A | ECO A+B |
 |---|---|---|---|---|
@@ -40,7 +40,7 @@ Short excerpts of each database's worst paths, loads, slews, skew and leads are 
 
 ## Release 1.1
 
-Release 1.1 is commit c3a968f. Its three databases are those that `make signoff` built from a clean checkout of commit 1f2eafd. Commit 70d78a1 after it adds bench checks, and the commits after that add records and documents; none changes a script, constraint, source or patch hunk that a database is built from. The bench of 70d78a1 passed sign-off's function checks and gatesim on the three databases of that run.
+Release 1.1 is commit c3a968f. Its three databases are those that `make signoff` built from a clean checkout of commit 1f2eafd. A second `make signoff` from a clean checkout of commit 70d78a1, which adds bench checks, built the same netlists and DEF for all three and ended in SIGNOFF PASS for each as well, with every own check passed. The commits after 70d78a1 add records and documents only.
 
 | Database | Written by make signoff to | Views (`make views`, `views-eco-a`, `views-eco-ab`) | Stepping | Sign-off |
 |---|---|---|---|---|
@@ -103,7 +103,6 @@ The block is flat, so flat timing across a hierarchy does not apply.
 ## Open items
 
 - The antenna deck with diodes counted more strictly has not been run.
-- Commit 70d78a1's bench checks were judged on the databases of 1f2eafd by the function checks and gatesim, not by a whole `make signoff` at 70d78a1.
 - Sign-off still counts ECO A's mutant 90 as a survivor, since its own proof does not finish on the whole design; `make prove-persistence` proves it unreachable. The survivors 2, 17 and 21 (clips and a clean flag that no input reaches or that never changes eligibility) are as before, and the clamp at 32,767 is unreachable and tested only in the model tests. The extra bench runs (persistence, rounding) count for coverage and mutants, but not at a release.
 - The separately mapped rounding of ECO B is 107 cells and leaves 1.56 ns of slack at slow on the halfband2 output paths (the script's extraction), against 99 cells and 2.29 ns in release 1.0.
 - The flow's own timing summaries time scan-enable paths that sign-off holds constant, so they read worse than sign-off (about -0.3 to -0.46 ns at slow on SCE pins); the global-route repair spends effort there.
