@@ -56,3 +56,9 @@ reason = "the clk side of the packet FIFO is out of reset, taken to clk_acq to r
 scheme = "qualified"
 from = ["u_link.u_packet_fifo.*", "u_link.u_segment_fifo.*"]
 reason = "FIFO words are written in one domain and read in the other only behind the synchronized Gray pointers"
+
+# setup margin at slow
+# Power recovery must leave the margin that ECO B's critical path needs.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10

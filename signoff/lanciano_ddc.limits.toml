@@ -78,3 +78,7 @@ min = 0
 figure = "die_area_um2"
 min = 4320000
 max = 4330000
+
+[[goal]]
+figure = "power_mw"
+max = 100.0
