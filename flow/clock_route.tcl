@@ -27,11 +27,20 @@ estimate_parasitics -global_routing
 set balance_before [insertion_table]
 set balance_moves {}
 for {set round 1} {$round <= 3} {incr round} {
+  set spreads [slow_spreads]
+  set ::balance_undo {}
   set round_moves [balance_leaves $block 0.08 [expr {400 * $micron}] 60]
   if {![llength $round_moves]} break
-  lappend balance_moves {*}$round_moves
   route_all
   estimate_parasitics -global_routing
+  if {[spread_widened $spreads [slow_spreads]]} {
+    undo_balance
+    route_all
+    estimate_parasitics -global_routing
+    lappend balance_moves "round $round: [llength $round_moves] moves taken back"
+    break
+  }
+  lappend balance_moves {*}$round_moves
 }
 set balance_after [insertion_table]
 

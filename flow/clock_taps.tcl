@@ -265,6 +265,7 @@ proc balance_leaves {block window reach limit} {
         }
       }
       if {$tap ne $net && abs([net_arrival $tap] - $target) < abs([pin_arrival $input] - $target)} {
+        lappend ::balance_undo [list $input $net]
         $input disconnect
         $input connect $tap
         lappend taken $tap
@@ -273,4 +274,35 @@ proc balance_leaves {block window reach limit} {
     }
   }
   return $moves
+}
+
+# A round's moves ignore the wire from the new net to the unit and the load
+# that they add to it. Under sg13g2_buf_8 branches that can widen the spread
+# that the round meant to narrow, so such a round is taken back.
+proc slow_spreads {} {
+  set spreads {}
+  foreach clock {clk clk_acq} {
+    set values {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend values [get_property $pin arrival_max_rise] }
+    }
+    lappend spreads [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  }
+  return $spreads
+}
+
+proc spread_widened {before after} {
+  foreach old $before new $after {
+    if {$new > $old + 0.01} { return 1 }
+  }
+  return 0
+}
+
+proc undo_balance {} {
+  foreach entry [lreverse $::balance_undo] {
+    lassign $entry input net
+    $input disconnect
+    $input connect $net
+  }
+  set ::balance_undo {}
 }

@@ -25,9 +25,15 @@ foreach sram [sram_sinks $block] {
 
 # clock tree
 # The fanout limit of 8 binds clocks too. Leaves take at most 6 sinks, so
-# that a flop added by an ECO can join an existing leaf near it.
+# that a flop added by an ECO can join an existing leaf near it. Left to
+# itself the builder uses sg13g2_buf_16 throughout, which puts a third of the
+# block's power in the tree. A leaf of 6 sinks within 60 um needs no more than
+# sg13g2_buf_2, the branches sg13g2_buf_8, and only the root and the long
+# trunk nets sg13g2_buf_16.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 6 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -distance_between_buffers 200 -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
+  -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_2 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -41,9 +47,17 @@ estimate_parasitics -placement
 puts "clock arrivals before balancing\n[insertion_table]"
 set balance_moves {}
 for {set round 1} {$round <= 6} {incr round} {
+  set spreads [slow_spreads]
+  set ::balance_undo {}
   set moves [balance_leaves $block 0.08 [expr {400 * $micron}] 60]
-  lappend balance_moves {*}$moves
   estimate_parasitics -placement
+  if {[spread_widened $spreads [slow_spreads]]} {
+    undo_balance
+    estimate_parasitics -placement
+    puts "balancing round $round: [llength $moves] moves taken back\n[insertion_table]"
+    break
+  }
+  lappend balance_moves {*}$moves
   puts "balancing round $round: [llength $moves] moves\n[insertion_table]"
   if {![llength $moves]} break
 }
