@@ -11,13 +11,16 @@ read_constraints constraints/lanciano_ddc_func.sdc
 # Clock moves on global-route parasitics
 # This is a stage of its own because repair_design stops with EST-0104 in a
 # session in which clock pins have been moved after a global route. Each
-# round routes the whole block again, which takes about 25 s.
+# round routes the whole block again, which takes about 6 s.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# critical-net ordering is left off because its estimate on the unfinished
+# routes misses almost every pin (EST-0026) after the first route of a session
 proc route_all {} {
-  global_route -congestion_iterations 50 -allow_congestion
+  global_route -congestion_iterations 50 -allow_congestion -critical_nets_percentage 0
 }
 pin_access
 route_all
