@@ -1,6 +1,10 @@
 set checkpoint build/flow/6_cts.odb
 source flow/lib.tcl
 source flow/clock_taps.tcl
+
+# This stage stopped with "Invalid method" after pin access on 8 threads, on
+# one tree of the power recovery, and passed on 4.
+set_thread_count 4
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
