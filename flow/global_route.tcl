@@ -101,6 +101,30 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 
 estimate_parasitics -global_routing
 repair_timing -setup -verbose
+
+# power recovery
+# Cells on paths with more than 0.3 ns of setup slack are downsized. The
+# margin is kept for the slack that later ECOs need.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -recover_power 100 -setup_margin 0.3 -verbose
+set resized [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
+    dict incr resized "[dict get $masters $name] $master"
+  }
+}
+set report [open $report_dir/grt_recover_power.txt w]
+puts $report "from to cells"
+dict for {change count} $resized {
+  puts $report "$change $count"
+}
+close $report
+
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
 detailed_placement
