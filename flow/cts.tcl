@@ -27,12 +27,13 @@ foreach sram [sram_sinks $block] {
 # The fanout limit of 8 binds clocks too. Leaves take at most 6 sinks, so
 # that a flop added by an ECO can join an existing leaf near it. Left to
 # itself the builder uses sg13g2_buf_16 throughout, which puts a third of the
-# block's power in the tree. A leaf of 6 sinks within 60 um needs no more than
-# sg13g2_buf_2, the branches sg13g2_buf_8, and only the root and the long
-# trunk nets sg13g2_buf_16.
+# block's power in the tree. A leaf of 6 sinks within 60 um is driven by
+# sg13g2_buf_4. Leaves of sg13g2_buf_2, or branches of sg13g2_buf_8, save
+# another 2 to 5 mW, but their slow edges cost 0.4 ns of setup at clk and ten
+# times the hold buffers, and the SRAM taps then widen the skew.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 6 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
-  -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_2 \
+  -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 set_propagated_clock [all_clocks]
