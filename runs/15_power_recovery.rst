@@ -95,3 +95,97 @@ The ten largest units in ``power/instances.tsv`` follow. The flat netlist names 
 The levels count every buffer from the port to the deepest sink, the 12 delay buffers ahead of the register tree among them.
 
 The clock stage's builder was given no buffer list, and picked sg13g2_buf_16 for the root, the branches and all 1,190 leaves. Each leaf drives at most 6 flops within 60 um, which sg13g2_buf_2 drives within the slew limit. The tree is therefore the first cause. The flops' own clock pins (34.8 mW) come second.
+
+Clock tree
+----------
+
+Each variant below rebuilt the tree on release 1.1's placed database (``5_dpl.odb``) with ``flow/cts.tcl`` at 4 threads, with the tree stage's own balancing, SRAM taps and timing repair. Power is ``flow/power_estimate.tcl`` on the result, at placement parasitics, and reads release 1.1 2% above its sign-off figure. Setup is the clk group at slow after the stage's repair, and spread is the slow spread of the register clock pins of clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Root, branch and leaf buffers
+     - Trunk spacing (um)
+     - Power (mW)
+     - Clock (mW)
+     - Tree buffers
+     - Setup at clk (ns)
+     - Spread (ns)
+     - Hold buffers
+   * - release 1.1
+     - buf_16, buf_16, buf_16
+     - 100
+     - 114.6
+     - 36.9
+     - 2,215
+     - -0.60
+     - 0.55
+     - 372
+   * - e1
+     - buf_16, buf_8, buf_4
+     - 100
+     - 96.7
+     - 19.3
+     - 2,227
+     - -0.65
+     - 0.60
+     - 1,106
+   * - e2
+     - buf_16, buf_8, buf_2
+     - 200
+     - 93.2
+     - 16.2
+     - 1,847
+     - -0.66
+     - 0.58
+     - 998
+   * - e3
+     - buf_8, buf_8, buf_2
+     - 200
+     - 91.8
+     - 14.7
+     - 1,842
+     - -1.44
+     - 0.70
+     - 1,122
+   * - e4
+     - buf_16, buf_4, buf_2
+     - 200
+     - 92.2
+     - 14.9
+     - 1,858
+     - -1.06
+     - 0.99
+     - 1,407
+   * - e5
+     - as e2, each clock gate moved to the centre of its sinks
+     - 200
+     - 93.2
+     - 16.0
+     - 1,845
+     - -0.66
+     - 0.79
+     - 1,169
+   * - e6
+     - buf_16, buf_16, buf_2
+     - 200
+     - 95.9
+     - 18.7
+     - 1,841
+     - -0.96
+     - 0.66
+     - 1,323
+   * - e7
+     - buf_16, buf_16, buf_4
+     - 200
+     - 97.8
+     - 20.5
+     - 1,833
+     - -0.29
+     - 0.51
+     - 105
+
+Every variant keeps leaves of at most 6 sinks within 60 um, so that an ECO's new flop can join a leaf near it. The leaf count (941 on clk) does not change with the buffer, so the saving is internal power of the buffers and the lighter input load of smaller ones. sg13g2_buf_2 leaves and sg13g2_buf_8 branches give slow clock edges at the flops. Setup then loses up to 0.4 ns, hold repair needs ten times the buffers, and at global route the leaf balancing and the SRAM taps, each of which hangs more wire on a branch, widened the spread instead of narrowing it (e2 at global route: 0.76 ns before balancing, 1.00 after, and 0.96 once the taps were in). Moving the clock gates to their sinks (e5) saved no power and widened the spread. Variant e7 was taken. It costs 4.6 mW more than e2, and its setup, spread and hold repair are better than release 1.1's.
+
+Two changes to the balancing came with it. A round that widens a clock's slow spread by more than 10 ps is taken back, since a move's own wire and the load it adds to its new net are not in the estimate. After the SRAM taps are placed at global route, the leaves are balanced once more, and that pass is taken back whole if any SRAM lead leaves its band.
