@@ -13,16 +13,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # scan controls
-# Functional mode holds scan_en and scan_mode at 0. The flow sets
-# scan_controls_free so that shift paths and the reset bypass are seen and
-# get repaired.
+# Functional mode holds scan_en and scan_mode at 0, in the flow as in
+# sign-off. The scan data paths (Q to the next SCD) stay timed here, and the
+# flow repairs shift-mode hold in a pass of its own with the shift SDC.
+# scan enable off in functional mode
+set_case_analysis 0 [get_ports scan_en]
 if {![info exists ::scan_controls_free]} {
-  # scan enable off in functional mode
-  set_case_analysis 0 [get_ports scan_en]
   # reset synchronizers in use in functional mode
   set_case_analysis 0 [get_ports scan_mode]
 } else {
-  # scan_mode is static in every mode, so no path starts at it
+  # The flow leaves scan_mode free, so that the reset bypass is timed against
+  # the same 8.70 ns bound as in shift mode, where no setup repair runs. No
+  # path starts at it, because scan_mode is static in every mode.
   set_false_path -from [get_ports scan_mode]
 }
 

@@ -121,6 +121,9 @@ foreach inst [$block getInsts] {
 }
 repair_timing -hold -hold_margin 0.03 -verbose
 
+# shift-mode hold (flow/lib.tcl)
+set scan_enable_hold [repair_shift_hold 0.03]
+
 # hold cells at the SRAM inputs
 set sram_inputs {}
 foreach sram $srams {
@@ -143,6 +146,7 @@ estimate_parasitics -placement
 utl::redirectFileBegin $report_dir/cts_timing.txt
 puts "hold cells at SRAM inputs $hold_cells"
 puts "leaf balancing moves [llength $balance_moves]"
+puts "scan_en hold at shift $scan_enable_hold"
 puts [lead_table $taps]
 puts [insertion_table]
 report_worst_slack -max

@@ -152,6 +152,7 @@ proc repair_round {round} {
   global block master_of report_dir flow_dir
   repair_design -cap_margin 30 -slew_margin 20
   repair_timing -hold -hold_margin 0.03 -verbose
+  repair_shift_hold 0.03
 
   set touched {}
   foreach inst [$block getInsts] {
@@ -221,9 +222,15 @@ if {$misses} {
   puts $after
 }
 
+# shift mode, as sign-off times it
+read_constraints constraints/lanciano_ddc_shift.sdc 0 $shift_free_endpoints
+set after_shift [summary "after the ECO, shift mode"]
+puts $after_shift
+
 set report [open $report_dir/eco.txt w]
 puts $report $before
 puts $report "clock pin buffers $clock_buffers"
 puts $report [join $lines \n]
 puts $report $after
+puts $report $after_shift
 close $report

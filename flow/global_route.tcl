@@ -126,6 +126,7 @@ dict for {change count} $resized {
 close $report
 
 repair_timing -hold -hold_margin 0.05 -verbose
+set scan_enable_hold [repair_shift_hold 0.05]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
@@ -146,6 +147,16 @@ report_tns -min
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
 report_design_area
+puts "scan_en hold at shift $scan_enable_hold"
+utl::redirectFileEnd
+
+# shift mode, as sign-off times it
+read_constraints constraints/lanciano_ddc_shift.sdc 0 $shift_free_endpoints
+utl::redirectFileBegin $report_dir/grt_timing_shift.txt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
 utl::redirectFileEnd
 
 if {$overflow > 0} {

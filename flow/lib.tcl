@@ -70,8 +70,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # constraints
 # The flow stops on any STA warning while the SDC is read (a name that matches
 # nothing) and on any unconstrained endpoint. Before the chains are stitched,
-# the scan data pins are the only endpoints allowed to stay unconstrained.
-proc read_constraints {sdc {unstitched 0}} {
+# the scan data pins are the only endpoints allowed to stay unconstrained, and
+# a caller can name other endpoints (pin patterns) that may stay so.
+proc read_constraints {sdc {unstitched 0} {free_endpoints {}}} {
   utl::teeStringBegin
   read_sdc $sdc
   set log [utl::teeStringEnd]
@@ -86,11 +87,45 @@ proc read_constraints {sdc {unstitched 0}} {
     set pin [string trim $line]
     if {$pin eq "" || [string match "Warning:*" $pin]} continue
     if {$unstitched && [string match */SCD $pin]} continue
+    set free 0
+    foreach pattern $free_endpoints {
+      if {[string match $pattern $pin]} { set free 1 }
+    }
+    if {$free} continue
     lappend endpoints $pin
   }
   if {[llength $endpoints]} {
     error "[llength $endpoints] unconstrained endpoints, first [lindex $endpoints 0]"
   }
+}
+
+# shift-mode hold
+# Hold is repaired once more with the shift SDC read over the functional one,
+# and the functional SDC is then read again. An input delay with a reference
+# pin can be neither unset nor replaced on a port with delays on both clocks,
+# so scan_en and scan_mode keep the other mode's delays as well. Both are
+# constant or false paths in either mode, so those delays time nothing. Only
+# the shift mode's case on scan_mode must go, because the flow's functional
+# SDC leaves it free. In shift mode the first stages of the two link reset
+# synchronizers have no timed input.
+set shift_free_endpoints {u_link.u_sync_acq_reset.stage1*/D u_link.u_sync_clk_reset.stage1*/D}
+proc repair_shift_hold {margin} {
+  global shift_free_endpoints
+  read_constraints constraints/lanciano_ddc_shift.sdc 0 $shift_free_endpoints
+
+  # The shift SDC holds scan_en at 1, so neither mode of sign-off times the
+  # enable itself. It is released here so that its hold to every SCE and
+  # clock gate is judged at the shift clock.
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $margin -verbose
+  set scan_enable_hold ""
+  foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 1] {
+    set scan_enable_hold [get_property $path slack]
+  }
+
+  unset_case_analysis [get_ports scan_mode]
+  read_constraints constraints/lanciano_ddc_func.sdc
+  return $scan_enable_hold
 }
 
 # fill, views and GDS of a finished database
