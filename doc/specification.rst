@@ -330,4 +330,6 @@ Scan
 
 The block has full scan with 8 chains, 7 on clk and 1 on clk_acq, so no chain crosses a clock domain and no lockup latch is needed. Chains are stitched by placement and never end on a synchronizer's first stage. In shift mode scan_en and scan_mode are 1, both clocks run at 50 MHz, the reset synchronizers are bypassed and every clock gate is forced open by its test enable. The scan ports stand in the RTL, with scan_out tied low before insertion, so that the RTL, the netlist and the LEF agree.
 
+scan_en reaches the SCE pins of every scan flop and of the 33 clock gates through a buffer tree that the flow builds by location once the chains are stitched. No net of the tree has more than 7 loads, one below the Liberty fanout limit of 8, so that a flop added by an ECO can join the nearest net. Later repair leaves the tree alone. Functional mode holds scan_en at 0 in the flow as in sign-off, and the flow judges the enable's hold at the shift clock in its shift-mode hold pass.
+
 Flat timing across a hierarchy does not apply to this block, which is implemented flat.
