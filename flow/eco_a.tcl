@@ -576,7 +576,9 @@ foreach name $new_registers {
 # scan chains
 # Each new register goes into a chain of its clock right after the nearest
 # chain register that is not the last of its chain, so scan_out keeps its
-# driver. The scan enable comes from the nearest net of the scan_en tree.
+# driver. The scan enable comes from the nearest net of the scan_en tree
+# with a load to spare under the fanout limit of 8, since the tree is
+# dont_touch and no repair would split a net over it.
 array set members {}
 array set chain_clock {}
 set handle [open $base_chains]
@@ -621,6 +623,11 @@ foreach name $new_registers {
   set best $scan_root
   set best_distance [net_distance $scan_root $x $y]
   foreach net $scan_tree {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads >= 8} continue
     set distance [net_distance $net $x $y]
     if {$distance < $best_distance} { set best $net; set best_distance $distance }
   }
