@@ -631,7 +631,12 @@ foreach name $new_registers {
     set distance [net_distance $net $x $y]
     if {$distance < $best_distance} { set best $net; set best_distance $distance }
   }
+  # The tree's nets are dont_touch, which bars any new connection: the flag
+  # is lifted for this join alone and set back as it was.
+  set held_flag [$best isDoNotTouch]
+  $best setDoNotTouch 0
   connect $inst SCE $best
+  $best setDoNotTouch $held_flag
 }
 # chain balance
 # The new registers join the chain beside them, which leaves the chains of a
