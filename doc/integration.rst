@@ -65,7 +65,9 @@ The static drop is analysed with the supply fed only where the chip's straps lan
 
 Each crossing of a strap with a TopMetal1 stripe of its own net is one feed point, which gives 300 points on VDD and 250 on VSS. ``flow/power_sources.tcl`` computes them from the grid into ``signoff/power_sources.toml``, and ``make check-power-sources`` fails when the committed points no longer match the grid.
 
-With the supply fed at those points, the static drop inside the block was 0.139% (1.67 mV) on the base in the make signoff runs of commits 6247279 and 1f2eafd, which built the same base (``runs/``, release 1.1), at the workload's power of 112.4 mW; the run of commit 32e2104 gave 0.16% on VDD and 0.11% on VSS at 104.9 mW. Of the 3% allowed on each rail, the block uses about a twentieth and leaves the rest to the chip's grid above the strap landings, which the block's analysis does not include.
+With the supply fed at those points, the static drop inside the block was 0.115% (1.39 mV) on the base in the make signoff run of commit 2cc5186 (release 1.2), at the workload's power of 96.1 mW. Release 1.1's base gave 0.139% (1.67 mV) at 112.4 mW. Of the 3% allowed on each rail, the block uses about a twenty-fifth and leaves the rest to the chip's grid above the strap landings, which the block's analysis does not include.
+
+Power at the workload, as sign-off computes it at the typical corner from the gate-level bench's activity (glitches left out), is 96.1 mW for the base, 96.2 mW for ECO A and 96.3 mW for ECO A+B (make signoff of commit 2cc5186). Of the base's, the clock network takes 19.9 mW, the flops 34.6 mW, other logic 14.4 mW and the SRAMs 27.2 mW; leakage is 0.02 mW. Release 1.1 took 112.4 mW, 15.8 mW of the difference in its clock trees. The chip's budget for the two copies is the specification's: at most 100.0 mW each.
 
 Clocks
 ======
@@ -88,18 +90,20 @@ Clocks
 
 clk and clk_acq are asynchronous to each other. Every path between them passes a synchronizer or the Gray-coded pointers of a FIFO, so the chip needs no timing relation between the two. The insertion delay of each tree is measured by ``make own-checks`` on the extracted final database. Because the port budgets count from the mean clock arrival at the registers, the chip balances its clock to that mean.
 
-.. list-table:: Insertion delay at the registers, base (make signoff of commit 1f2eafd, ``make own-checks``)
+.. list-table:: Insertion delay at the registers, base (make signoff of commit 2cc5186, ``make own-checks``)
    :header-rows: 1
 
    * - Clock
      - Slow, mean (range)
      - Fast, mean (range)
    * - clk
-     - 3.49 ns (3.01 to 3.64)
-     - 1.33 ns (1.17 to 1.40)
+     - 3.32 ns (2.95 to 3.52)
+     - 1.28 ns (1.14 to 1.36)
    * - clk_acq
-     - 1.30 ns (1.27 to 1.33)
-     - 0.47 ns (0.46 to 0.48)
+     - 1.28 ns (1.23 to 1.34)
+     - 0.46 ns (0.43 to 0.51)
+
+Release 1.1's base had 3.49 ns (3.01 to 3.64) and 1.33 ns (1.17 to 1.40) on clk, and 1.30 ns and 0.47 ns on clk_acq. Release 1.2 builds the clk tree from sg13g2_buf_4 leaves and sg13g2_buf_16 branches, which shortens the mean by 0.17 ns at slow; a chip that balanced its clock to release 1.1 must take the new figures.
 
 Port timing
 ===========
@@ -126,7 +130,7 @@ Input and output budgets are given against the mean clock arrival at the registe
      - 0.00, 4.50 ns
      - 0.00, 4.50 ns
 
-Sign-off timed every port against these budgets in both modes at slow, typical and fast, and met them on the base, ECO A and ECO A+B in the make signoff run of commit 1f2eafd (worst setup +0.341 ns and worst hold +0.039 ns over all paths of the base).
+Sign-off timed every port against these budgets in both modes at slow, typical and fast, and met them on the base, ECO A and ECO A+B in the make signoff run of commit 2cc5186 (worst setup +0.418 ns and worst hold +0.034 ns over all paths of the base).
 
 rst_n and rst_acq_n are asynchronous. Each is released inside the block through the reset synchronizer of its domain, so the chip can release them at any time.
 

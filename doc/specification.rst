@@ -298,7 +298,7 @@ West pins (adc_data, adc_valid) and east pins (the link, clk_acq, rst_acq_n) sta
 Clock tree
 ==========
 
-The clk pin stands at the centre of the north edge, so the trunk runs about 2.2 mm each way along the centre band rather than 4.4 mm from one end. This halves the insertion delay and the on-chip variation on uncommon clock paths. Leaves drive at most 6 sinks, below the kit's fanout limit of 8, so that a flop added by an ECO can join an existing leaf near it.
+The clk pin stands at the centre of the north edge, so the trunk runs about 2.2 mm each way along the centre band rather than 4.4 mm from one end. This halves the insertion delay and the on-chip variation on uncommon clock paths. Leaves drive at most 6 sinks, below the kit's fanout limit of 8, so that a flop added by an ECO can join an existing leaf near it. Leaves are sg13g2_buf_4 cells, which drive 6 flops within 60 um inside the slew limit, and the root and branches are sg13g2_buf_16 with buffers every 200 um. The tree is the largest single consumer of power after the flops themselves, so the leaves take the smallest buffer that keeps the flops' clock edges fast; smaller leaves and branches gave slower edges, more hold repair and a wider spread.
 
 On this strip the tree builder leaves some upper-level nets over 1 mm long, and the leaves at their far ends arrive up to 0.9 ns after the others. Gated branches arrive up to 0.3 ns late. Each leaf buffer and clock gate whose registers arrive more than 0.08 ns off the mean of its clock is therefore moved to a tree net within 400 um whose arrival makes up the difference. This runs in rounds of at most 60 moves, each measured before the next, once on placement estimates after the tree is built and again on global-route parasitics.
 
@@ -319,6 +319,11 @@ The trees are held to the targets below by the project's own script (``make own-
      - 0.7 to 1.3 ns at slow, 0.3 to 0.7 ns at fast
    * - Delay cells at the SRAM inputs
      - at most 650
+
+Power
+=====
+
+Power at the workload (the gate-level bench's sustained run, typical corner) is at most 100.0 mW for each database: the base, ECO A and ECO A+B. Setup slack at the slow corner is at least +0.10 ns on each, so that the ECOs keep room for their changes. Global route downsizes cells on paths with more than 0.3 ns of setup slack for the same reason.
 
 Power grid
 ==========

@@ -3,6 +3,8 @@ Release 1.2: power recovery
 
 The specification now sets power at the workload to at most 100.0 mW for each database, and setup slack at slow to at least +0.10 ns. Release 1.1 signs off the base at 112.4 mW.
 
+Result: ``make signoff`` from a clean checkout of commit 2cc5186 signed off the base, ECO A and ECO A+B at 96.1, 96.2 and 96.3 mW, with setup slack at slow of +0.418, +0.422 and +0.492 ns, and every own check passed (the release run, below). The saving of 16.2 mW is almost all in the clock trees. The changes are in the flow only: the clock tree's buffers, a scan_en tree with scan_en held in the flow's functional constraints, the clock stage's routes without critical-net ordering (EST-0026), and power recovery by downsizing at global route. The RTL is unchanged.
+
 Where the power goes in release 1.1
 -----------------------------------
 
@@ -201,7 +203,7 @@ EST-0026 at the clock stage
 
 They do not come from the stage's own ``estimate_parasitics -global_routing``, which reached every pin each time. By default ``global_route`` ranks critical nets on an estimate of its unfinished routes. In the first route of a session that estimate reached all 164,107 pins of the 50,960 nets it covered. In every later full route of the same session it reached 3,241 of about 164,100 (the SRAM pins and ports, none of the standard-cell pins on Metal1). The stage routes the whole block after each balancing round and each tap pass, seven times in all, so routes 2 to 7 missed 965,158 pins between them. A bare ``global_route`` run twice on ``6_cts.odb`` shows the same. ``7_grt`` routes once and then only incrementally, and prints none.
 
-The stage's routes now run with ``-critical_nets_percentage 0``, so the router makes no such estimate. On release 1.1's tree the stage then printed no EST-0026, and its database and ``grt_clock.txt`` were byte-identical to those of the stage before the change, so the ordering had changed no decision. Each route took about 6 s instead of 14 to 25 s.
+The stage's routes now run with ``-critical_nets_percentage 0``, so the router makes no such estimate. On release 1.1's tree the stage then printed no EST-0026, and its database and ``grt_clock.txt`` were byte-identical to those of the stage before the change, so the ordering had changed no decision. Each route took about 6 s instead of 14 to 25 s. In the release run (commit 2cc5186) no log of the flow holds an EST-0026 line.
 
 In two runs on 8 threads the clock stage on the new tree stopped right after pin access with "Invalid method" on a dbITerm, and on 4 threads it passed on the same tree. The cause was not found. The stage now sets 4 threads for itself.
 
@@ -220,3 +222,331 @@ RTL
 ---
 
 The RTL was not changed. After the clock trees, the largest figures are the flops' own clock power (34.8 mW over 7,120 flops) and u_fft, whose two delay-line SRAMs read and write on every cycle of the stream because every sample is used. No search was made for registers clocked on cycles whose data is not used. Clock gating of such registers is the next source of power if the goal is tightened further.
+
+Sizing
+------
+
+Global route now recovers power after its setup repair: ``repair_timing -recover_power 100 -setup_margin 0.3`` downsizes cells on paths with more than 0.3 ns of setup slack at slow on global-route parasitics. The margin is held back for the slack that ECO B's rounding and the post-route ECO spend. The stage writes what changed to ``reports/grt_recover_power.txt``. In the make signoff run of commit 2cc5186 (and of 4dbf344, which built the same base) the tool reported 1,056 resizes, and 864 cells ended on another master:
+
+.. list-table:: Cells resized by the power recovery at global route (make signoff of commit 2cc5186, ``reports/grt_recover_power.txt``)
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cells
+   * - sg13g2_buf_4
+     - sg13g2_buf_1
+     - 327
+   * - sg13g2_buf_2
+     - sg13g2_buf_1
+     - 152
+   * - sg13g2_sdfrbpq_2
+     - sg13g2_sdfrbpq_1
+     - 138
+   * - sg13g2_buf_4
+     - sg13g2_dlygate4sd2_1
+     - 80
+   * - sg13g2_nand2_2
+     - sg13g2_nand2_1
+     - 65
+   * - sg13g2_buf_8
+     - sg13g2_dlygate4sd3_1
+     - 36
+   * - sg13g2_and3_2
+     - sg13g2_and3_1
+     - 21
+   * - sg13g2_nor2b_2, a21oi_2, inv_2, nor2_2, and2_2
+     - their _1 sizes
+     - 10, 10, 9, 8, 3
+   * - sg13g2_nand2b_2, a21o_2, nor3_2, buf_4 (to buf_2), buf_16 (to dlygate4sd3_1)
+     - 
+     - 1 each
+
+Most of the changed cells are buffers, which placement's repair had sized on estimated wires. The recovery also put delay cells, which are buffers too, in place of 117 buffers; why the tool ranks them lower was not looked into.
+
+Hold is repaired with a margin of 0.05 ns at the tree stage and at global route, and 0.03 ns in the post-route ECO, each for the functional mode and, in a pass of its own, for shift. Sign-off's worst hold is +0.034 ns (fast) and +0.108 ns (slow), so the margin is not overshot at the worst endpoint. The final base holds 1,627 hold delay cells (sg13g2_dlygate4sd3_1), which take 0.33 mW at the workload; most sit on shift paths (SCD pins), which are static at the workload. The hold buffer count of release 1.1 was not taken from its database, so the two are not compared.
+
+The extracted routed base had 19 capacitance and 275 slew violations before the post-route ECO (the flow's view, ``reports/eco.txt``). The ECO's first round inserted 364 buffers on 235 nets and resized 14 cells, and sign-off found none left. Whether the recovery's downsizing caused those violations was not worked out; release 1.1's routed database was not read for the same figure.
+
+The flow's view and sign-off's
+------------------------------
+
+With scan_en held in the flow as in sign-off, the flow's post-route summaries and sign-off now report the same worst path: from the clk reset synchronizer (``u_reset_clk.stage2``) through the reset's fan-out buffers to the enable of the overlap buffer's clock gate (``u_overlap.u_clock_gate.u_cell/GATE``). They still disagree on its slack. The flow's post-route ECO read -0.245 ns on the base after its second round, ``flow/eco_a.tcl`` -0.241 ns after ECO A, and ``flow/eco_b.tcl`` -0.162 ns after ECO B (make signoff of commit 2cc5186), where sign-off gives +0.418, +0.422 and +0.492 ns. With sign-off's slow SPEF of ECO A (from a development run of the same ECO A database, ``signoff run --only timing``) read into the flow's timer instead of the flow's own extraction, the same path read +0.33 ns. So about 0.57 ns of the gap comes from the flow's extraction, and about 0.09 ns from the rest (the two copies of the cell Liberty among them). Why the flow's extraction reads so much slower on these nets was not worked out. The reset fan-out carries sg13g2_buf_1 cells that drive up to 178 fF with 1.1 ns edges, where a small difference in capacitance becomes a large one in delay.
+
+The release run
+---------------
+
+``make signoff`` ran on 8 threads in a fresh clone of commit 2cc5186 with an empty ``build/``, from 13:05 to 16:10 (3 hours 5 minutes), and ended with exit 0. No file of the clone changed while it ran; ``runs/signoff.csv`` was rewritten by the three ``--record`` runs. CI (``.ci/run``, 4 threads, empty HOME), a development run of ECO A+B on the base of 4dbf344 and the extra-rule DRC runs shared the machine for part of the time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - End
+   * - synthesis to the base's GDS
+     - 13:05
+     - 14:41
+   * - base sign-off run
+     - 14:41
+     - 15:04
+   * - ECO A (``flow/eco_a.tcl``)
+     - 14:41
+     - 15:22
+   * - ECO A sign-off run
+     - 15:22
+     - 15:47
+   * - ECO B (``flow/eco_b.tcl``)
+     - 15:22
+     - 15:47
+   * - ECO A+B sign-off run
+     - 15:47
+     - 16:09
+
+It built the three databases, ran the sign-off run of each with ``--record``, the own checks of each with their bad inputs, ``make check-equiv-points`` and ``make prove-persistence`` with their bad inputs::
+
+    SIGNOFF PASS lanciano_ddc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS lanciano_ddc_eco_a: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS lanciano_ddc_eco_ab: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The base's release run, ``signoff run signoff/lanciano_ddc.toml --release`` on the same database with its own ``--out``, ended in SIGNOFF PASS (30 checks; the record compared, 22 of 22 figures). ``make drc-extra-base`` on the run's base GDS ran the kit's 862 rules with no marker in 6,078 s.
+
+The base's synthesized netlist is the same file as release 1.1's (``build/flow/synth/lanciano_ddc.v``, md5 0270c647099ec5023183a3b49207365d). The base's ``6_final.def`` (c7a252005135140aaaaebbb90d812b03) is the same as that of the run of commit 4dbf344, and so is ECO A's (760c4b8553e04bf8b8e6b8d2f6341d2b) as that of a development run of ECO A at 2cc5186 on that base. ECO B's routing differed from the development run's by one antenna diode (111 added cells there, 112 here, in the script's count), for a cause not looked into.
+
+.. list-table:: Where the power goes, release 1.1 and release 1.2 (sign-off's power check, typical corner, the workload's activity)
+   :header-rows: 1
+
+   * - Figure (mW)
+     - Release 1.1 base
+     - Base
+     - ECO A
+     - ECO A+B
+   * - power_mw
+     - 112.35
+     - 96.14
+     - 96.23
+     - 96.27
+   * - internal
+     - 89.12
+     - 75.51
+     - 75.58
+     - 75.59
+   * - switching
+     - 23.21
+     - 20.61
+     - 20.64
+     - 20.67
+   * - leakage
+     - 0.02
+     - 0.02
+     - 0.02
+     - 0.02
+   * - clock
+     - 35.74
+     - 19.92
+     - 19.94
+     - 19.94
+   * - sequential
+     - 34.81
+     - 34.64
+     - 34.70
+     - 34.71
+   * - combinational
+     - 14.55
+     - 14.35
+     - 14.36
+     - 14.39
+   * - macro
+     - 27.25
+     - 27.24
+     - 27.24
+     - 27.24
+
+Almost all of the saving (15.8 of 16.2 mW) is in the clock group: the clock trees' buffers, traced from the ports as in release 1.1's table, take 19.84 mW in 1,855 cells, against 35.57 mW in 2,212. Sequential, combinational and macro power barely move, since the flops, logic and SRAMs are the same and run at the same activity. ``flow/power_estimate.tcl`` on the final base with sign-off's typical SPEF gives 97.0 mW, 0.9% above sign-off.
+
+.. list-table:: Clock trees before and after (``flow/power_estimate.tcl`` on the final base)
+   :header-rows: 1
+
+   * - Clock
+     - Buffers
+     - Clock gates
+     - Levels
+     - Half-perimeter wire (um)
+   * - clk, release 1.1
+     - 2,058 sg13g2_buf_16
+     - 25
+     - 27
+     - 277,987
+   * - clk, release 1.2
+     - 1,727: 782 sg13g2_buf_16, 945 sg13g2_buf_4
+     - 25
+     - 26
+     - 265,425
+   * - clk_acq, release 1.1
+     - 157 sg13g2_buf_16
+     - 8
+     - 8
+     - 16,816
+   * - clk_acq, release 1.2
+     - 128 sg13g2_buf_16
+     - 8
+     - 6
+     - 17,481
+
+.. list-table:: The ten largest units of the base after the recovery (``power/instances.tsv``; units named as in release 1.1's table)
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - mW
+   * - u_fft
+     - 3,793
+     - 24.60
+   * - clock trees (buffers traced from the clock ports)
+     - 1,855
+     - 19.84
+   * - u_nco
+     - 758
+     - 7.60
+   * - u_halfband2
+     - 1,794
+     - 5.90
+   * - u_halfband1
+     - 1,180
+     - 4.60
+   * - u_overlap
+     - 425
+     - 4.41
+   * - u_history
+     - 2,223
+     - 2.98
+   * - u_capture
+     - 483
+     - 2.29
+   * - u_trigger
+     - 269
+     - 2.20
+   * - u_control
+     - 438
+     - 2.17
+
+Combinational cells with generated names take 14.35 mW, hold delay cells 0.33 mW and the scan_en tree under 0.01 mW.
+
+.. list-table:: Every other target, release 1.1 and release 1.2 (sign-off and ``make own-checks``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 base
+     - Base
+     - ECO A
+     - ECO A+B
+   * - setup slack at slow (ns)
+     - +0.341
+     - +0.418
+     - +0.422
+     - +0.492
+   * - hold slack at fast (ns)
+     - +0.039
+     - +0.034
+     - +0.036
+     - +0.036
+   * - clk skew, slow and fast (ns)
+     - 0.631, 0.231
+     - 0.575, 0.218
+     - 0.571, 0.216
+     - 0.573, 0.217
+   * - clk mean insertion delay, slow and fast (ns)
+     - 3.49, 1.33
+     - 3.317, 1.275
+     - 3.316, 1.274
+     - 3.312, 1.273
+   * - SRAM clock lead, slow and fast (ns)
+     - 0.84 to 1.09, 0.33 to 0.42
+     - 0.813 to 1.131, 0.307 to 0.411
+     - 0.818 to 1.128, 0.307 to 0.409
+     - 0.815 to 1.124, 0.303 to 0.408
+   * - delay cells at the SRAM inputs
+     - 14
+     - 8
+     - 8
+     - 8
+   * - logic cells
+     - 41,755
+     - 41,755
+     - 41,807
+     - 41,926
+   * - cell area (um2)
+     - 1,026,860
+     - 977,236
+     - 978,818
+     - 979,901
+   * - wire length (um)
+     - 2,613,800
+     - 2,609,531
+     - 2,621,125
+     - 2,626,735
+   * - static IR drop
+     - 0.139%
+     - 0.115%
+     - 0.116%
+     - 0.116%
+   * - mutants, all and control
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+     - 27 of 30, 19 of 20 (90)
+     - 27 of 30, 19 of 20 (90)
+
+Coverage is 99.1% of lines and 96.5% of branches on each database, as in release 1.1. No mutant newly survives: the base's survivors are 2, 17 and 21, and the ECO copies add 90, which ``make prove-persistence`` proves unreachable.
+
+ECO A and A+B on the new base
+-----------------------------
+
+``flow/eco_a.tcl`` needed one change. The scan_en tree's nets are dont_touch, and ODB-0373 ("Attempt to connect iterm to dont_touch net scan_en_tree_0_667_net") stopped the run of commit 4dbf344 when the first new flop joined one. The script now clears the flag for that connection and sets it back. ``flow/eco_b.tcl`` is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ECO A
+     - ECO A+B
+   * - cells added, removed, moved (sign-off's count; at most 150 added and 300 moved)
+     - 101, 16, 0
+     - 107, 0, 0
+   * - cells added in the script's count
+     - 115
+     - 112 (107 rounding cells)
+   * - frozen (ports, pins, pin order, outline, clock tree, TopMetal1, TopVia1)
+     - pass, against the base
+     - pass, against ECO A
+   * - equivalence with the patched, resynthesized RTL
+     - pass, 6 of 6
+     - pass, 6 of 6
+   * - ``make check-equiv-points``, ``make prove-persistence``
+     - pass, and each rejects its bad input
+     - pass, and each rejects its bad input
+   * - scan chains
+     - 956 to 957 on clk, 441 on clk_acq
+     - 956 to 957 on clk, 441 on clk_acq
+
+The new flops' SCE pins join the scan_en tree net nearest to each that has a load to spare, so the tree keeps its fanout limit.
+
+ECO B's rounding leaves 2.33 ns of setup slack at slow on the paths from halfband2's output registers (the script's extraction), against 1.56 ns in release 1.1. Before ECO B the same paths had 5.95 ns.
+
+Attempts
+--------
+
+The 100 mW goal was met at the first whole run with the recovery in place. Three ``make signoff`` runs were started:
+
+1. Commit 4702554, before the eco_a.tcl change. It reached the base's ``6_final`` and its own checks (all passed) when the machine that ran it was replaced, and its results were lost.
+2. Commit 4dbf344 (documents after 4702554). The base signed off (SIGNOFF PASS, 96.14 mW, setup +0.418 ns); ECO A stopped on ODB-0373, so ECO A and A+B were not built. A run of commit f4048f1, with the clock tree, EST-0026 and sizing changes but without the scan_en tree, ran beside it on 4 threads as a fallback and was stopped at its post-route ECO once the base of 4dbf344 had signed off.
+3. Commit 2cc5186: the release run above.
+
+Not run or not worked out
+-------------------------
+
+- The antenna deck with diodes counted more strictly was not run.
+- The flow's extraction reads the worst path about 0.57 ns slower than sign-off's; the cause was not found.
+- The 8-thread crash of the clock stage was not explained; the stage runs on 4 threads.
+- The recovery's share of the saving was not measured apart from the clock tree's.
+- Whether the 275 slew violations before the post-route ECO come from the recovery's downsizing was not worked out.
+- No RTL change for power was made, so no design review rows were added.

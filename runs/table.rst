@@ -236,3 +236,63 @@ WNS and TNS are setup slack at the slow corner in ns; hold, overflow and DRC are
      - 0 router markers; DRC clean (main rules)
      - as at 1f2eafd
      - release 1.1
+   * - clock tree variants e1 to e7 on release 1.1's placed base, tree stage only
+     - 2926b17 to a3f65e4
+     - tree stage (``6_cts``); power estimate at placement parasitics
+     - -0.29 (e7, taken) to -1.44
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release 1.2, clock tree
+   * - scan-enable tree and held scan_en, on release 1.1's clock tree
+     - development copy of f74521f and 28fbebb
+     - ``1_scan`` to ``9_final``, then sign-off timing only
+     - +0.890 after extraction (sign-off)
+     - 
+     - +0.035 at fast
+     - 
+     - 
+     - 
+     - release 1.2, scan enable
+   * - make signoff from a clean checkout, power recovery
+     - 4dbf344
+     - base signed off (SIGNOFF PASS, 96.1 mW); stopped in ECO A on ODB-0373 (a new flop's SCE joined to a dont_touch scan_en tree net)
+     - +0.418 after extraction
+     - 
+     - +0.034 at fast
+     - 0
+     - 0 router markers; DRC clean (main rules)
+     - 977,236
+     - release 1.2, attempts
+   * - make signoff from a clean checkout (release 1.2), base
+     - 2cc5186
+     - whole sign-off (main DRC rules), own checks, views; SIGNOFF PASS at 96.1 mW; DEF as at 4dbf344
+     - +0.418 after extraction
+     - 0
+     - +0.034 at fast
+     - 0
+     - 0 router markers; DRC clean (main rules)
+     - 977,236
+     - release 1.2
+   * - same run, ECO A
+     - 2cc5186
+     - whole sign-off (main DRC rules), own checks, views; SIGNOFF PASS at 96.2 mW
+     - +0.422 after extraction
+     - 0
+     - +0.036 at fast
+     - 0
+     - 0 router markers; DRC clean (main rules)
+     - 978,818; 101 cells added, 0 moved (sign-off's count)
+     - release 1.2
+   * - same run, ECO A+B
+     - 2cc5186
+     - whole sign-off (main DRC rules), own checks, views; SIGNOFF PASS at 96.3 mW (equiv 6 of 6)
+     - +0.492 after extraction
+     - 0
+     - +0.036 at fast
+     - 0
+     - 0 router markers; DRC clean (main rules)
+     - 979,901; 107 cells added, 0 moved (sign-off's count)
+     - release 1.2
