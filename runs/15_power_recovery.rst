@@ -309,7 +309,7 @@ It built the three databases, ran the sign-off run of each with ``--record``, th
     SIGNOFF PASS lanciano_ddc_eco_a: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS lanciano_ddc_eco_ab: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The base's release run, ``signoff run signoff/lanciano_ddc.toml --release`` on the same database with its own ``--out``, ended in SIGNOFF PASS (30 checks; the record compared, 22 of 22 figures). ``make drc-extra-base`` and ``make drc-extra-eco-a`` on the run's GDS ran the kit's 862 rules with no marker, in 6,078 s and 5,751 s; ``make drc-extra-eco-ab`` was started on the run's A+B GDS as well.
+The base's release run, ``signoff run signoff/lanciano_ddc.toml --release`` on the same database with its own ``--out``, ended in SIGNOFF PASS (30 checks; the record compared, 22 of 22 figures). ``make drc-extra-base``, ``make drc-extra-eco-a`` and ``make drc-extra-eco-ab`` on the run's three GDS ran the kit's 862 rules with no marker, in 6,078 s, 5,751 s and 5,434 s.
 
 The base's synthesized netlist is the same file as release 1.1's (``build/flow/synth/lanciano_ddc.v``, md5 0270c647099ec5023183a3b49207365d). The base's ``6_final.def`` (c7a252005135140aaaaebbb90d812b03) is the same as that of the run of commit 4dbf344, and so is ECO A's (760c4b8553e04bf8b8e6b8d2f6341d2b) as that of a development run of ECO A at 2cc5186 on that base. ECO B's routing differed from the development run's by one antenna diode (111 added cells there, 112 here, in the script's count), for a cause not looked into.
 

@@ -32,7 +32,7 @@ Every figure below comes from the one `make signoff` run of commit 2cc5186 (8 th
 | Static IR drop at the strap landings | 3% per rail | 0.115% | 0.116% | 0.116% |
 | Router markers, antennas | none | 0 and 0 | 0 and 0 | 0 and 0 |
 | LVS, DRC (main rules) | clean | pass, pass | pass, pass | pass, pass |
-| DRC with the kit's extra rules (`make drc-extra-*`) | clean | pass, 862 rules, 6,078 s | pass, 5,751 s | started on the run's GDS; not finished at this commit |
+| DRC with the kit's extra rules (`make drc-extra-*`) | clean | pass, 862 rules, 6,078 s | pass, 5,751 s | pass, 5,434 s |
 | Equivalence with the (patched, resynthesized) RTL's netlist | proved | pass | pass | pass |
 | Frozen against the database before | ports, pins, pin order, outline, clock tree, TopMetal1 and TopVia1 of the grid; no cell moved | | pass | pass, against ECO A |
 | ECO cells added, moved | at most 150, 300 | | 101 and 0 (sign-off's count; the script counts 115) | 107 and 0 (sign-off's count; the script counts 112, with 107 rounding cells) |
