@@ -44,6 +44,7 @@ module capture #(
   output logic [63:0] seg_data,
   output logic        seg_last,
   input  logic [4:0]  seg_space,
+  input  logic [2:0]  seg_trailers,
   input  logic        link_up
 );
 
@@ -147,6 +148,7 @@ module capture #(
   logic           link_abort;
   logic           latch_window;
   logic           trailer_written;
+  logic           segment_owed;
 
   // window latched at arm or resume
   logic [11:0] capture_pre;
@@ -238,6 +240,11 @@ module capture #(
       end
       arm_pending_next   = 1'b0;
       rearm_blocked_next = 1'b0;
+    end
+
+    // the link lost under beats of a segment that still wait in the link
+    if (!link_up && segment_owed) begin
+      link_abort = 1'b1;
     end
   end
 
@@ -473,6 +480,25 @@ module capture #(
       beats_in_flight <= 5'd0;
     end else begin
       beats_in_flight <= beats_in_flight + {4'd0, issue} - {4'd0, write_age[SPACE_LATENCY - 1]};
+    end
+  end
+
+  // segments whose trailer has not yet left on seg_axis
+  logic [2:0] segments_started;
+  logic [2:0] segments_delivered;
+
+  assign segments_delivered = {seg_trailers[2], ^seg_trailers[2:1], ^seg_trailers};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segments_started <= 3'd0;
+      segment_owed     <= 1'b0;
+    end else if (!link_up) begin
+      segments_started <= 3'd0;
+      segment_owed     <= 1'b0;
+    end else begin
+      segments_started <= segments_started + {2'd0, segment_start};
+      segment_owed     <= (segments_started != segments_delivered);
     end
   end
 

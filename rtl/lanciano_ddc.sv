@@ -266,6 +266,7 @@ module lanciano_ddc #(
   logic        seg_last;
   logic [4:0]  seg_space;
   logic        link_up;
+  logic [2:0]  seg_trailers;
 
   history u_history (
     .clk          (clk),
@@ -323,6 +324,7 @@ module lanciano_ddc #(
     .seg_data           (seg_data),
     .seg_last           (seg_last),
     .seg_space          (seg_space),
+    .seg_trailers       (seg_trailers),
     .link_up            (link_up)
   );
 
@@ -385,6 +387,7 @@ module lanciano_ddc #(
     .seg_last       (seg_last),
     .seg_space      (seg_space),
     .link_up        (link_up),
+    .seg_trailers   (seg_trailers),
     .pkt_axis_tdata (pkt_axis_tdata),
     .pkt_axis_tvalid(pkt_axis_tvalid),
     .pkt_axis_tlast (pkt_axis_tlast),

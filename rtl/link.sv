@@ -20,6 +20,7 @@ module link (
   input  logic        seg_last,
   output logic [4:0]  seg_space,
   output logic        link_up,
+  output logic [2:0]  seg_trailers,
 
   input  logic [31:0] pkt_axis_tdata,
   input  logic        pkt_axis_tvalid,
@@ -52,6 +53,7 @@ module link (
   logic        segment_active;
   logic        segment_valid;
   logic [64:0] segment_read_data;
+  logic [2:0]  trailer_gray;
 
   // reset copies
   // Each copy is asserted and released on its own clock, so a FIFO side stops
@@ -158,6 +160,7 @@ module link (
   segment_port u_segment_port (
     .clk_acq        (clk_acq),
     .rst_acq_n      (rst_acq_n),
+    .link_rst_n     (acq_side_rst_n),
     .seg_axis_tdata (seg_axis_tdata),
     .seg_axis_tvalid(seg_axis_tvalid),
     .seg_axis_tlast (seg_axis_tlast),
@@ -165,7 +168,17 @@ module link (
     .fifo_active    (segment_active),
     .fifo_valid     (segment_valid),
     .fifo_read_data (segment_read_data),
-    .fifo_read      (segment_read)
+    .fifo_read      (segment_read),
+    .trailer_gray   (trailer_gray)
+  );
+
+  // Four flops, as for the FIFO pointers, so that link_up falls before a
+  // count cleared by rst_acq_n arrives.
+  sync4 #(.WIDTH(3)) u_sync_trailers (
+    .clk  (clk),
+    .rst_n(clk_side_rst_n),
+    .d    (trailer_gray),
+    .q    (seg_trailers)
   );
 
 endmodule

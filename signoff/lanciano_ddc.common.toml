@@ -49,6 +49,12 @@ reason = "Gray-coded FIFO pointers, through four flops so that a reset copy alwa
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_link.u_segment_port.trailer_gray*"]
+stages = 4
+reason = "Gray count of segment trailers sent on seg_axis, taken to clk to tell whether a reset of clk_acq cut a segment, through four flops so that link_up falls before a count cleared by that reset arrives"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_link.u_packet_fifo.read_active"]
 reason = "the clk side of the packet FIFO is out of reset, taken to clk_acq to release pkt_axis_tready"
 

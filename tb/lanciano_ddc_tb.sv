@@ -1840,6 +1840,23 @@ module lanciano_ddc_tb;
     at_cycle(next_cadence(2));
     write_register(TRIGGER_CONTROL, 1);
     wait_segments(complete_segments + 2, 20000);
+
+    // rst_acq_n while the last beats of a segment wait at the port, long after they left the history
+    write_register(CLEAR, 1);
+    request_status();
+    while (!(parse_state == PARSE_PAYLOAD && packet_length - payload_done >= 2 && packet_length - payload_done <= 4))
+      @(negedge clk_acq);
+    tready_force = 0;
+    repeat (200)
+      @(posedge clk_acq);
+    acq_reset_assert();
+    model_link_reset_abort = 1'b1;
+    complete_segments_at_request = complete_segments;
+    acq_reset_release(12);
+    expect_status(1'b0, SKIP_WINDOW | SKIP_COUNTERS, -1, cycle);
+    wait_checked();
+    tready_force = -1;
+    wait_segments(complete_segments + 2, 20000);
     finish_run(1'b1, 6);
   endtask
 
