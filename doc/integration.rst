@@ -137,7 +137,7 @@ rst_n and rst_acq_n are asynchronous. Each is released inside the block through 
 Reset and test
 ==============
 
-rst_n and rst_acq_n may be asserted at any time. Each is released inside the block through the reset synchronizer of its domain, so the chip may also release them at any time.
+rst_n and rst_acq_n may be asserted at any time, and each must be held low for the least time given in the Lanciano-DDC specification, Reset of one domain. Each is released inside the block through the reset synchronizer of its domain, so the chip may also release them at any time.
 
 The scan ports (scan_en, scan_mode, scan_in[7:0], scan_out[7:0]) must be held at 0 in functional mode. In shift mode scan_en and scan_mode are 1, both clocks run at 50 MHz, the reset synchronizers are bypassed and every clock gate is open. Chain 7 is clocked by clk_acq and the others by clk. The flow writes the chain order to ``build/flow/scan_chains.txt`` (954 or 955 flops on each clk chain and 441 on the clk_acq chain of the base in the make signoff run of commit 6247279; ECO A adds 14 flops and hands flops between neighbouring chains, which gives 956 or 957 on each clk chain), and ``make scan-flush`` shifts a pattern through every chain of the final netlist.
 

@@ -116,11 +116,11 @@ A packet is a header word followed by its data words, with tlast on the last wor
      - 
      - none
 
-Header bits not listed are ignored. A register write is performed when its data word arrives with tlast. Table word i goes to address (start + i) mod 256 as it arrives. NCO words are 32 bits, with S in bits 31:16 and C in bits 15:0. Window and mask words use bits 15:0.
+Header bits not listed are ignored. A register write is performed when its data word arrives with tlast. A packet is performed 8 or 9 clk cycles after the clk cycle in which its tlast transfers on pkt_axis. Table word i goes to address (start + i) mod 256 as it arrives. NCO words are 32 bits, with S in bits 31:16 and C in bits 15:0. Window and mask words use bits 15:0.
 
 Every packet below is dropped and adds 1 to dropped_packets. A dropped packet is discarded up to and including its tlast.
 
-- A header of type 0, 6 to 15, or a table load of table 3 or count 0.
+- A header of type 0 or 6 to 15, or a table load of table 3, or of count 0 or above 256.
 - A register write whose header carries tlast, or whose data word does not.
 - A register write to an address not in the register table.
 - An arm, disarm or status request whose header does not carry tlast.
@@ -131,7 +131,7 @@ A table load is complete when its count-th data word carries tlast. If tlast com
 Registers
 =========
 
-All registers are 0 after rst_n. They are written by register-write packets and read back in status packets.
+All registers are 0 after rst_n. They are written by register-write packets and read back in status packets. Bits outside the listed fields are ignored and read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +191,7 @@ A segment of pre + post samples takes P = ceil((pre + post) / 2) payload beats a
    * - 2 + P (trailer)
      - [63:56] 0x7F, [47:32] payload beats sent, [31:16] segment sequence number, [0] 1
 
-A sample word holds Q in bits 31:16 and I in bits 15:0. The segment sequence number is 0 for the first segment after rst_n and counts by one. The frame number F is that of the accepted decision: the segment's samples are the decimated samples 64F - 65 - pre to 64F - 66 + post, and tp is the history address of sample 64F - 65.
+A sample word holds Q in bits 31:16 and I in bits 15:0. The segment sequence number is 0 for the first segment after rst_n and counts by one. After a segment cut by a reset of clk_acq, the next segment carries the cut segment's number or the one after it. The frame number F is that of the accepted decision: the segment's samples are the decimated samples 64F - 65 - pre to 64F - 66 + post, and tp is the history address of sample 64F - 65.
 
 Status packet
 -------------
@@ -212,9 +212,11 @@ Status packet
    * - 4 (trailer)
      - [63:56] 0x7F, [47:32] 3, [31:16] status sequence number, [0] 1
 
-Capture states are 0 IDLE, 1 FILL, 2 READY, 3 POST and 4 DRAIN. Counters are 16 bits and saturate. adc_invalid_pairs counts clk cycles with adc_valid low while the DDC runs. fired_decisions counts xtrig_out pulses. missed_decisions counts decisions that fired during FILL, POST or DRAIN. Counters and the sticky flags (config_refused, after_reset, ddc_stop_abort, link_reset_abort) are cleared by rst_n and by a CLEAR write, and rst_n then sets after_reset.
+Capture states are 0 IDLE, 1 FILL, 2 READY, 3 POST and 4 DRAIN. Counters are 16 bits and saturate. adc_invalid_pairs counts clk cycles with adc_valid low while the DDC runs. fired_decisions counts xtrig_out pulses. missed_decisions counts decisions that fired during FILL, POST or DRAIN. segments sent counts the segments whose drain ended and is a counter like those of beat 1. Counters and the sticky flags (config_refused, after_reset, ddc_stop_abort, link_reset_abort) are cleared by rst_n and by a CLEAR write, and rst_n then sets after_reset. The status sequence number is 0 in the first status packet after rst_n and counts by one. A reset of clk_acq may skip the numbers of status packets that it flushed.
 
-A status packet is sent after a status request, once after each release of rst_n, when the link returns after a reset of clk_acq, and after a ddc_stop_abort. Requests that are pending together give one packet. A status packet never interrupts another packet.
+Each beat is sampled after the packet's cause and before it leaves. adc_invalid_pairs, fired_decisions, trigger_run and the frame number of the latest slot may be up to three clk cycles older than the other fields of their beat. Whether an event within three clk cycles of a CLEAR is counted before or after it is free.
+
+A status packet is sent after a status request, once after each release of rst_n, when the link returns after a reset of clk_acq, and after a ddc_stop_abort. Requests that are pending together give one packet. A status packet never interrupts another packet. With seg_axis_tready at 1 and no other packet leaving, the header of a status packet transfers within 20 clk cycles of its cause, and that of a segment within 20 clk cycles of the start of its drain.
 
 Aborted trailer
 ---------------
@@ -260,19 +262,19 @@ Where requests meet
    * - Disarm during DRAIN
      - The drain finishes, then IDLE; a pending arm and auto re-arm are dropped.
    * - DDC stop during FILL, READY or POST
-     - Capture aborted, ddc_stop_abort set, status packet sent, FILL again from the next DDC start.
+     - Aborted when the first sample that is not live is written to the history (cycle G + 16 for a stop at grid cycle G), if the capture is then in READY or POST, or in FILL with a sample counted. ddc_stop_abort is set, a status packet is sent and the capture returns to FILL, which counts again from the next DDC start. A segment whose last post-trigger sample is written before then is sent whole.
    * - Trigger stop while a frame fires
      - No decision or xtrig_out pulse after the stop cycle; frames in flight at the next start are not eligible.
    * - rst_n alone while a packet arrives
-     - The packet is discarded up to its tlast; pkt_axis_tready is low until both FIFO sides are out of reset.
+     - The packet is discarded up to its tlast. pkt_axis_tready is low from the second clk_acq edge after rst_n falls until both FIFO sides are out of reset.
    * - rst_n alone while a segment or status packet leaves
      - The packet is ended with an aborted trailer; a status packet with after_reset follows.
    * - rst_n alone during a table load
      - Every table is marked not loaded; enables are refused until full loads.
    * - rst_acq_n alone while a packet arrives
-     - The port stage and the packet FIFO are reset; a marker returns the parser to idle; a table load so cut is incomplete.
+     - The port stage and the packet FIFO are reset, and a marker returns the parser to idle. A cut packet is not performed. It counts in dropped_packets only if its words so far had already made it a dropped packet. A table load so cut is incomplete.
    * - rst_acq_n alone while a segment leaves
-     - The drain is aborted (link_reset_abort); the capture re-arms or goes idle; a status packet follows when the link returns.
+     - A draining capture is aborted (link_reset_abort) and re-arms if auto re-arm is set or an arm is pending, else it goes idle. A status packet follows when the link returns. link_reset_abort is also set when the drain has ended but beats of the segment still wait in the segment FIFO or the port's output register.
    * - First transfer after a reset ends
      - Accepted in the first cycle in which pkt_axis_tready is 1; seg_axis_tvalid may rise in the first clk_acq cycle after reset.
    * - Write side and read side of a FIFO in the same cycle

@@ -50,11 +50,11 @@ Reset of one domain
 
 A reset of clk alone (rst_n) returns every clk register to its reset value. The configuration registers return to 0, every table is marked not loaded, the capture is idle, counters and sticky flags are cleared and the after_reset flag is set. Both sides of each asynchronous FIFO are flushed. The link's port stages, which are on clk_acq, stay out of reset. A segment packet that was leaving on seg_axis is closed with an aborted trailer beat, and a packet arriving on pkt_axis is discarded up to its tlast. When both domains are out of reset, one status packet reports the reset.
 
-A reset of clk_acq alone (rst_acq_n) resets the port stages and flushes both FIFOs. The DDC, the trigger path, the configuration, the tables and the counters keep running. A capture that is draining is aborted (link_reset_abort) and the capture then re-arms if auto re-arm is set, else it goes idle. A status packet follows when the link is back.
+A reset of clk_acq alone (rst_acq_n) resets the port stages and flushes both FIFOs. The DDC, the trigger path, the configuration, the tables and the counters keep running, and a status packet follows when the link is back. A capture that is draining is aborted (link_reset_abort) and then re-arms if auto re-arm is set or an arm is pending, else it goes idle. link_reset_abort is also set when rst_acq_n falls while beats of a segment whose drain has ended still wait in the segment FIFO or the port's output register. It can also be set for a segment whose trailer left on seg_axis less than four clk cycles before rst_acq_n fell, because the count of trailers sent reaches clk through four flops.
 
-No port accepts a transfer while the logic behind it is in reset. pkt_axis_tready is low while either domain is in reset and until both sides of the packet FIFO are out of reset. seg_axis_tvalid is low while clk_acq is in reset.
+pkt_axis_tready is low while rst_acq_n is low and from the second clk_acq edge after rst_n falls, until both sides of the packet FIFO are out of reset. Words taken before it falls are flushed with the FIFO. seg_axis_tvalid is low while clk_acq is in reset.
 
-Each FIFO side is held in reset by its own domain's reset or by a copy of the other domain's reset. The copy is synchronized on assertion as well as on release, so FIFO registers never change in the middle of a cycle of the side that keeps running, and it blocks reads and writes at once. FIFO pointers cross through four flops, two more than the reset copy, so the block always acts before a pointer moved by the other side's reset arrives. A stale word can therefore never be read after a reset of one domain.
+Each FIFO side is held in reset by its own domain's reset or by a copy of the other domain's reset. The copy is synchronized on assertion as well as on release, so FIFO registers never change in the middle of a cycle of the side that keeps running, and it blocks reads and writes at once. FIFO pointers cross through four flops, two more than the reset copy, so the block always acts before a pointer moved by the other side's reset arrives. Each reset must be held low for at least 20 ns (two clk_acq periods). A stale word can therefore never be read after a reset of one domain.
 
 Data path
 =========
@@ -175,14 +175,14 @@ History and capture
 History
 -------
 
-The history holds 4,096 samples in eight single-port 512 x 32 banks. A write counter gives each written sample an address a, stored at bank a mod 8, row a / 8, so each bank is written once every 16 cycles and two consecutive addresses are always in different banks. The history writes every sample, live or not, except while it drains, when the counter stops.
+The history holds 4,096 samples in eight single-port 512 x 32 banks. A write counter gives each written sample an address a, stored at bank a mod 8, row a / 8, so each bank is written once every 16 cycles and two consecutive addresses are always in different banks. The write counter is 0 after rst_n, so sample j takes address j mod 4,096 until the first drain. Sample j is written, live or not, and the counter advances, unless the capture is in DRAIN in cycle 2j + 15.
 
 The trigger point tp of an accepted decision is the history address of the decided frame's last sample. It equals the next write address at acceptance less K = 78. The capture takes the decision two cycles after its slot, in the cycle in which sample j_end + 77 is written, so K counts the 78 samples from the frame's last sample to that one.
 
 Capture
 -------
 
-The capture unit is idle until an arm packet. An arm latches pre, post and auto re-arm and starts the fill. The fill counts history writes of live samples since the arm, since writing last resumed, or since the DDC last started (a non-live write clears it). A decision is accepted only when the fill has reached pre + K, so the whole segment and its trigger point were written in this arming (DR-1). The capture then writes until the samples tp to tp + post - 1 are in the history, stops writing, and drains pre + post samples from tp - pre, two per 64-bit beat.
+The capture unit is idle until an arm packet. An arm latches pre, post and auto re-arm and starts the fill. The fill counts history writes of live samples since the arm, since writing last resumed, or since the DDC last started (a non-live write clears it). A decision is accepted only when the fill has reached pre + K, so the whole segment and its trigger point were written in this arming (DR-1). The write in the acceptance cycle counts, so a decision in the cycle in which the fill reaches pre + 78 is accepted. The capture then writes until the samples tp to tp + post - 1 are in the history, stops writing, and drains pre + post samples from tp - pre, two per 64-bit beat. When DRAIN ends, up to 17 beats may still wait for seg_axis in the segment FIFO and the port's output register.
 
 .. list-table::
    :header-rows: 1
@@ -203,12 +203,12 @@ The capture unit is idle until an arm packet. An arm latches pre, post and auto 
      - tp + post - 1 written (at once if post <= 78)
      - DRAIN
    * - DRAIN
-     - last beat sent
+     - trailer written into the segment FIFO
      - FILL if auto re-arm or a pending arm, else IDLE
 
 Decisions that fire during FILL, POST and DRAIN are counted in missed_decisions and start no capture. A disarm returns FILL, READY and POST to IDLE at once, and lets a drain finish before IDLE. An arm during a drain re-arms after it.
 
-Stopping the DDC during FILL, READY or POST aborts the capture (ddc_stop_abort), queues a status packet and restarts the fill, which counts again only from the DDC's next start. A decision for a frame that ended before the stop and arrives after it is therefore never taken, and a segment never joins samples from before and after a stop (review case 3).
+A DDC stop at grid cycle G aborts the capture when sample G/2, the first that is not live, is written to the history in cycle G + 16, if the capture is then in READY or POST, or in FILL with a sample counted. A capture whose last post-trigger sample is written before then ends normally. The abort sets ddc_stop_abort, queues a status packet and restarts the fill, which counts again only from the DDC's next start. A decision for a frame that ended before the stop and arrives after it is therefore never taken, and a segment never joins samples from before and after a stop (review case 3).
 
 Pre and post are chosen by the host within pre + max(post, 78) <= 4,096, so no sample of the segment is overwritten before it is drained. pre runs from 0 to 4,095 and post from 0 to 4,096, and a write that breaks the rule is refused. The largest legal values are pre = 4,018 with post up to 78, and post = 4,096 with pre = 0.
 
@@ -221,7 +221,7 @@ Table words are written as they arrive. The NCO tables are loaded only while the
 
 A table becomes loaded when a complete load of all 256 words from address 0 lands, although at N = 128 the window and mask use only the first 128. A load whose length disagrees with its header is written as far as it goes, flags the table incomplete and marks it not loaded. A reset of clk marks every table not loaded. A write that enables the DDC is refused until the NCO tables are loaded, and one that enables the trigger is refused until the window and mask tables are loaded, so the trigger can never run on a half-written or unwritten table (review case 4).
 
-Framing survives a reset of either domain. The clk_acq packet port stage keeps an inside-packet bit that only rst_acq_n clears. After any flush of the packet FIFO it discards words up to the next tlast and writes a marker into the FIFO, which returns the parser to idle, so a data word is never parsed as a header (DR-4). Every outgoing packet ends with a trailer beat marked complete or aborted. A segment cut by a reset of clk is closed at once with an aborted trailer by the clk_acq segment port stage, so a receiver that has already counted the header's length still sees the abort (review case 5).
+Framing survives a reset of either domain. The clk_acq packet port stage keeps an inside-packet bit that only rst_acq_n clears. After rst_acq_n the port stage takes the next word as a header. After a flush by rst_n alone it discards the rest of a packet that was arriving, up to its tlast. After every flush of the packet FIFO it writes a marker into the FIFO, which returns the parser to idle, so a data word is never parsed as a header (DR-4). Every outgoing packet ends with a trailer beat marked complete or aborted. A segment cut by a reset of clk is closed at once with an aborted trailer by the clk_acq segment port stage, so a receiver that has already counted the header's length still sees the abort (review case 5).
 
 Clock gating
 ============

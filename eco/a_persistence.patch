@@ -502,8 +502,8 @@
  
  Packets out (seg_axis)
  ======================
-@@ -263,6 +263,12 @@
-      - Capture aborted, ddc_stop_abort set, status packet sent, FILL again from the next DDC start.
+@@ -265,6 +265,12 @@
+      - Aborted when the first sample that is not live is written to the history (cycle G + 16 for a stop at grid cycle G), if the capture is then in READY or POST, or in FILL with a sample counted. ddc_stop_abort is set, a status packet is sent and the capture returns to FILL, which counts again from the next DDC start. A segment whose last post-trigger sample is written before then is sent whole.
     * - Trigger stop while a frame fires
       - No decision or xtrig_out pulse after the stop cycle; frames in flight at the next start are not eligible.
 +   * - Trigger stop during a run of violating frames
@@ -513,7 +513,7 @@
 +   * - Arm, disarm or CLEAR during a run of violating frames
 +     - The count and the field are not touched; the capture takes the decision at the end of the run as any other.
     * - rst_n alone while a packet arrives
-      - The packet is discarded up to its tlast; pkt_axis_tready is low until both FIFO sides are out of reset.
+      - The packet is discarded up to its tlast. pkt_axis_tready is low from the second clk_acq edge after rst_n falls until both FIFO sides are out of reset.
     * - rst_n alone while a segment or status packet leaves
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
