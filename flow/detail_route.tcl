@@ -11,7 +11,7 @@ detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $flow_dir/maze
 
 # antennas
 # A diode placed after routing costs another pass of the router.
-if {[repair_antennas]} {
+if {[repair_antennas_keeping_tree]} {
   detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $flow_dir/maze.log -verbose 1
 }
 check_antennas -report_file $report_dir/route_antennas.txt

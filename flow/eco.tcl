@@ -193,7 +193,7 @@ proc repair_round {round} {
   global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_$round.rpt
   detailed_route -output_drc $report_dir/eco_drc_$round.rpt -output_maze $flow_dir/eco_maze.log \
     -drc_report_iter_step 5 -verbose 1
-  if {[repair_antennas]} {
+  if {[repair_antennas_keeping_tree]} {
     detailed_route -output_drc $report_dir/eco_drc_$round.rpt -output_maze $flow_dir/eco_maze.log -verbose 1
   }
   check_antennas -report_file $report_dir/eco_antennas.txt

@@ -798,7 +798,7 @@ proc route_touched {round} {
   }
   global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_a_$round.rpt
   detailed_route_all $round
-  if {[repair_antennas]} {
+  if {[repair_antennas_keeping_tree]} {
     detailed_route -output_drc $report_dir/eco_a_drc_$round.rpt -output_maze $flow_dir/eco_a_maze.log -verbose 1
   }
   check_antennas -report_file $report_dir/eco_a_antennas_$round.txt

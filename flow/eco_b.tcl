@@ -478,7 +478,7 @@ proc detailed_route_all {round} {
   }
   detailed_route -output_drc $report_dir/eco_b_drc_$round.rpt -output_maze $flow_dir/eco_b_maze.log \
     -drc_report_iter_step 5 -verbose 1
-  if {[repair_antennas]} {
+  if {[repair_antennas_keeping_tree]} {
     detailed_route -output_drc $report_dir/eco_b_drc_$round.rpt -output_maze $flow_dir/eco_b_maze.log -verbose 1
   }
   check_antennas -report_file $report_dir/eco_b_antennas_$round.txt

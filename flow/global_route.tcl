@@ -132,7 +132,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
 
 # antennas
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas_keeping_tree -iterations 5 -ratio_margin 30
 if {[catch {check_placement -verbose} result]} {
   error "illegal placement: $result"
 }

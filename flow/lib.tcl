@@ -146,3 +146,23 @@ proc write_final_outputs {} {
   exec klayout -zz -r flow/stream.py -rd def_file=$flow_dir/6_final.def -rd gds_file=$flow_dir/6_final.gds \
     -rd top_name=$top >@ stdout 2>@ stderr
 }
+
+# antenna repair beside the scan_en tree
+# The tree's nets are dont_touch, and a diode joined to one of them stops the
+# repair with ODB-0373. Their flags are lifted for the repair alone and set
+# back after it, so later repair still leaves the tree as built.
+proc repair_antennas_keeping_tree {args} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net isDoNotTouch] && ($name eq "scan_en" || [string match scan_en_tree_* $name])} {
+      lappend held $net
+      $net setDoNotTouch 0
+    }
+  }
+  set repaired [repair_antennas {*}$args]
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  return $repaired
+}
