@@ -144,12 +144,46 @@ foreach group $groups {
 }
 puts "clock pin buffers $clock_buffers"
 
+# capacitance on the extracted wiring
+# repair_design judges its own wire estimate, which read a 1.4 mm history data
+# net under the limit where the extraction gave 380 fF on its sg13g2_buf_1
+# driver. A buffer or inverter over its limit on the extracted wiring is
+# therefore first given the smallest drive of its family that carries the load
+# with 30% to spare. Limits in this family grow with the drive.
+proc upsize_over_capacitance {} {
+  set db [ord::get_db]
+  utl::redirectStringBegin
+  report_check_types -max_capacitance -violators
+  set text [utl::redirectStringEnd]
+  set count 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin limit load]} continue
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_(buf|inv)_)([0-9]+)$} $master -> family kind drive]} {
+      puts "capacitance over the limit at $name/$pin ($master), left to repair_design"
+      continue
+    }
+    foreach size {2 4 8 16} {
+      if {$size > $drive && $limit * $size / $drive * 0.7 >= $load && [$db findMaster $family$size] ne "NULL"} {
+        replace_cell $name $family$size
+        puts "capacitance: $name $master to $family$size, [format %.3f $load] pF on a limit of $limit"
+        incr count
+        break
+      }
+    }
+  }
+  puts "capacitance: [set count] drivers upsized"
+}
+
 # electrical and hold repair
 # Each round repairs on the extracted wiring, legalizes the new and resized
 # cells only, and routes the whole block again. Routing again moves wires,
 # so a second round follows when the new extraction still shows a miss.
 proc repair_round {round} {
   global block master_of report_dir flow_dir
+  upsize_over_capacitance
   repair_design -cap_margin 30 -slew_margin 20
   repair_timing -hold -hold_margin 0.03 -verbose
   repair_shift_hold 0.03
@@ -206,19 +240,22 @@ proc repair_round {round} {
 
 # The database is written before each extraction, which drops the router's
 # patches from the wires.
+# Routing again can push another net over a limit, so rounds go on while the
+# extraction shows a miss, up to three.
 set lines [repair_round 1]
 write_db $flow_dir/8_eco.odb
 extract 8_eco_after
 set after [summary "after the ECO, round 1"]
 puts $after
-set misses [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count] \
-  + [llength [find_timing_paths -path_delay min -group_path_count 1 -slack_max 0.0]]}]
-if {$misses} {
+set round 1
+while {$round < 3 && [sta::max_capacitance_violation_count] + [sta::max_slew_violation_count] \
+  + [llength [find_timing_paths -path_delay min -group_path_count 1 -slack_max 0.0]] > 0} {
+  incr round
   global_route -start_incremental
-  lappend lines $after {*}[repair_round 2]
+  lappend lines $after {*}[repair_round $round]
   write_db $flow_dir/8_eco.odb
   extract 8_eco_after
-  set after [summary "after the ECO, round 2"]
+  set after [summary "after the ECO, round $round"]
   puts $after
 }
 
