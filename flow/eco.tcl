@@ -144,6 +144,146 @@ foreach group $groups {
 }
 puts "clock pin buffers $clock_buffers"
 
+# gated branches and SRAM leads on the extracted routing
+# The clock stage balances on global-route parasitics. On the extracted
+# routing of the first layout of 9f3c3d2 the registers behind the overlap
+# buffer's clock gate (1,871 of them, the trigger_clk tree) arrived 0.61 ns
+# ahead of the ungated registers at slow, which put the clk skew at 1.01 ns
+# and three SRAM leads under their band. A branch that is more than 0.15 ns
+# early gets delay cells at its gate's output, one at a time and measured,
+# until its mean is no longer early. An SRAM whose lead then lies above 1.2 ns
+# at slow gets delay cells at its clock pins while its fast lead stays at
+# 0.35 ns or more.
+proc clock_pin_registers {} {
+  set pins {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend pins $pin }
+  }
+  return $pins
+}
+proc branch_gate {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { return $inst }
+    set input "NULL"
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL" && [[$candidate getNet] getSigType] eq "CLOCK"} {
+        set input $candidate
+      }
+    }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+}
+proc mean_arrival {pins type} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_${type}_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+proc add_delay_cell {net_name index} {
+  global block micron
+  set net [$block findNet $net_name]
+  set loads {}
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads [get_pins [$iterm getName]] }
+  }
+  lassign [[$driver getInst] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $loads \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+    -buffer_name eco_clkdelay_$index -net_name eco_clkdelaynet_$index
+  # insert_buffer may add a number to the names given
+  return [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+}
+
+set branches {}
+foreach pin [clock_pin_registers] {
+  set gate [branch_gate [sta::sta_to_db_pin $pin]]
+  dict lappend branches [expr {$gate eq "" ? "" : [$gate getName]}] $pin
+}
+set ungated_mean [mean_arrival [dict get $branches ""] max]
+set clock_delays 0
+dict for {gate pins} $branches {
+  if {$gate eq "" || [mean_arrival $pins max] > $ungated_mean - 0.15} continue
+  set net [[[$block findInst $gate] findITerm GCLK] getNet]
+  set before_delay [mean_arrival $pins max]
+  while {[mean_arrival $pins max] < $ungated_mean && $clock_delays < 40} {
+    set net [add_delay_cell [$net getName] $clock_delays]
+    incr clock_delays
+  }
+  puts [format "gated branch %s: %d registers, mean %.3f to %.3f ns against %.3f" $gate [llength $pins] \
+    $before_delay [mean_arrival $pins max] $ungated_mean]
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pins {}
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || [string match *BIST* $name] || [string match *DLY* $name]} continue
+    if {[string match *_CLK $name]} {
+      lappend clock_pins $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs [get_pins [$iterm getName]]
+    }
+  }
+  set registers {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    set register [sta::sta_to_db_inst $cell]
+    if {[[$register getMaster] isBlock] || [$register findITerm CLK] eq "NULL"} continue
+    lappend registers [get_pins [$register getName]/CLK]
+  }
+  if {![llength $registers] || ![llength $clock_pins]} continue
+  set clock_pin [get_pins [[$inst findITerm A_CLK] getName]]
+  set lead_slow [expr {[mean_arrival $registers max] - [get_property $clock_pin arrival_max_rise]}]
+  set lead_fast [expr {[mean_arrival $registers min] - [get_property $clock_pin arrival_min_rise]}]
+  puts [format "SRAM lead %s %.3f and %.3f ns" [$inst getName] $lead_slow $lead_fast]
+  set clock_net [[$inst findITerm A_CLK] getNet]
+  set loads {}
+  foreach iterm $clock_pins {
+    if {[$iterm getNet] eq $clock_net} { lappend loads [get_pins [$iterm getName]] }
+  }
+  set box [[$inst findITerm A_CLK] getBBox]
+  while {$lead_slow > 1.2 && $clock_delays < 40} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $loads \
+      -location [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]] \
+      -buffer_name eco_clkdelay_$clock_delays -net_name eco_clkdelaynet_$clock_delays
+    set slow [expr {[mean_arrival $registers max] - [get_property $clock_pin arrival_max_rise]}]
+    set fast [expr {[mean_arrival $registers min] - [get_property $clock_pin arrival_min_rise]}]
+    set cell "NULL"
+    foreach iterm [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set cell [$iterm getInst] }
+    }
+    incr clock_delays
+    if {$fast < 0.35} {
+      # taken back: the pins return to the cell's input net
+      set input_net [[$cell findITerm A] getNet]
+      set output_net [[$cell findITerm X] getNet]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $cell} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output_net
+      puts [format "SRAM lead %s: a delay cell would leave %.3f ns at fast, taken back" [$inst getName] $fast]
+      break
+    }
+    set lead_slow $slow
+    set lead_fast $fast
+    puts [format "SRAM lead %s %.3f and %.3f ns with a delay cell" [$inst getName] $lead_slow $lead_fast]
+  }
+}
+puts "clock delay cells $clock_delays"
+
 # capacitance on the extracted wiring
 # repair_design judges its own wire estimate, which read a 1.4 mm history data
 # net under the limit where the extraction gave 380 fF on its sg13g2_buf_1
