@@ -13,9 +13,16 @@ foreach sram_lib [glob $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_I
 }
 
 # elaborate
-read_slang -f $rtl_list --top $top -D SYNTHESIS --ignore-assertions
+read_slang -f $rtl_list --top $top -D SYNTHESIS --ignore-assertions --keep-hierarchy
 hierarchy -check -top $top
 yosys proc
+
+# The window unit is mapped on its own and flattened after ABC, so that its
+# multipliers come out the same in every synthesis of the block. Mapped flat,
+# a change elsewhere restructured them, and the equivalence check of an ECO
+# against its resynthesized RTL left a product's top bit undecided.
+set window_module {window$lanciano_ddc.u_window}
+setattr -mod -set keep_hierarchy 1 $window_module
 flatten
 
 # The guard and sticky registers beside the halfband2 result feed nothing until
@@ -55,6 +62,9 @@ puts $handle "set_driving_cell sg13g2_buf_4\nset_load 0.01"
 close $handle
 abc -script $abc_script -liberty $stdcell_lib {*}$dont_use_args -constr $abc_constr -D 8700
 splitnets
+opt_clean -purge
+setattr -mod -unset keep_hierarchy $window_module
+flatten
 opt_clean -purge
 
 # ABC buffers

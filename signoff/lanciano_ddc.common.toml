@@ -43,15 +43,15 @@ reason = "each side of the two FIFOs takes a copy of the other domain's synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.u_packet_fifo.write_gray*", "u_link.u_packet_fifo.read_gray*", "u_link.u_segment_fifo.write_gray*", "u_link.u_segment_fifo.read_gray*", "u_link.u_packet_fifo.write_pointer[3]"]
+from = ["u_link.u_packet_fifo.write_gray*", "u_link.u_packet_fifo.read_gray*", "u_link.u_segment_fifo.write_gray*", "u_link.u_segment_fifo.read_gray*", "u_link.u_packet_fifo.read_pointer[3]", "u_link.u_segment_fifo.write_pointer[4]"]
 stages = 4
-reason = "Gray-coded FIFO pointers, through four flops so that a reset copy always blocks a side before a pointer moved by the other side's reset arrives. A Gray code's top bit equals the binary pointer's, and synthesis keeps the two as one flop under either name: the packet FIFO's write side keeps write_pointer[3]"
+reason = "Gray-coded FIFO pointers, through four flops so that a reset copy always blocks a side before a pointer moved by the other side's reset arrives. A Gray code's top bit equals the binary pointer's, and synthesis keeps the two as one flop under either name: the packet FIFO's read side keeps read_pointer[3] and the segment FIFO's write side write_pointer[4]"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.u_segment_port.trailer_gray*", "u_link.u_segment_port.trailers_sent[2]"]
+from = ["u_link.u_segment_port.trailer_gray*"]
 stages = 4
-reason = "Gray count of segment trailers sent on seg_axis, taken to clk to tell whether a reset of clk_acq cut a segment, through four flops so that link_up falls before a count cleared by that reset arrives. Its top bit is the binary count's top bit, which synthesis keeps as trailers_sent[2]"
+reason = "Gray count of segment trailers sent on seg_axis, taken to clk to tell whether a reset of clk_acq cut a segment, through four flops so that link_up falls before a count cleared by that reset arrives"
 
 [[crossing]]
 scheme = "synchroniser"
