@@ -324,7 +324,12 @@ proc upsize_over_capacitance {} {
 proc repair_round {round} {
   global block master_of report_dir flow_dir
   upsize_over_capacitance
+  # repair_design has no wire estimate here (EST-0027) and sizes for wire load
+  # models, so its sg13g2_buf_1 on a long net came out over 300 fF once routed.
+  # Its new buffers start at sg13g2_buf_2, whose limit is 600 fF.
+  set_dont_use sg13g2_buf_1
   repair_design -cap_margin 30 -slew_margin 20
+  unset_dont_use sg13g2_buf_1
   repair_timing -hold -hold_margin 0.03 -verbose
   repair_shift_hold 0.03
 
