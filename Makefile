@@ -419,17 +419,12 @@ own-checks: $(FLOW)/6_final.gds
 
 # The checks must reject a copy of the final database in which every SRAM
 # clock pin hangs on the clk port net and one register clock pin sits behind
-# eight buffers, and a cell count held to the requirements' plan of 32,000.
+# eight buffers (flow/fault_clocks.tcl), and a cell count held to the
+# requirements' plan of 32,000.
 own-checks-fault: $(FLOW)/6_final.gds
 	@mkdir -p $(FLOW)/fault
-	@printf '%s\n' 'read_db $(FLOW)/6_final.odb' 'set block [ord::get_db_block]' \
-	  'set port_net [[$$block findBTerm clk] getNet]' \
-	  'foreach inst [$$block getInsts] { if {[[$$inst getMaster] isBlock]} { foreach pin {A_CLK B_CLK} { set iterm [$$inst findITerm $$pin]; if {$$iterm ne "NULL"} { $$iterm disconnect; $$iterm connect $$port_net } } } }' \
-	  'set flop [$$block findInst u_trigger.xtrig_out\$$_DFF_PN0_]; set clock_pin [$$flop findITerm CLK]; set net [$$clock_pin getNet]' \
-	  'set master [[ord::get_db] findMaster sg13g2_buf_1]' \
-	  'for {set i 0} {$$i < 8} {incr i} { set buffer [odb::dbInst_create $$block $$master fault_buffer_$$i]; $$buffer setLocation {*}[$$flop getLocation]; $$buffer setPlacementStatus PLACED; set next [odb::dbNet_create $$block fault_net_$$i]; [$$buffer findITerm A] connect $$net; $$clock_pin disconnect; $$clock_pin connect $$next; [$$buffer findITerm X] connect $$next; set net $$next }' \
-	  'write_db $(FLOW)/fault/clocks.odb' > $(FLOW)/fault/clocks.tcl
-	$(OPENROAD) $(FLOW)/fault/clocks.tcl > $(LOGS)/fault_clocks.log 2>&1
+	FAULT_DB=$(FLOW)/6_final.odb FAULT_OUT=$(FLOW)/fault/clocks.odb $(OPENROAD) flow/fault_clocks.tcl > $(LOGS)/fault_clocks.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/fault_clocks.log; exit 1; }
 	@if CHECK_DB=$(FLOW)/fault/clocks.odb PLANNED_CELLS=32000 $(OPENROAD) flow/own_checks.tcl > $(LOGS)/own_checks_fault.log 2>&1; then \
 	  echo "own checks passed the faulty database"; exit 1; \
 	fi
