@@ -472,13 +472,17 @@ foreach inst $new_insts {
 }
 
 # nearest net of a buffer tree
-proc tree_nets {net} {
+# A reset tree also runs through delay cells, which power recovery put in
+# place of some of its buffers, so a RESET_B pin follows those too. A data
+# pin stays ahead of them, since they hold the base's hold repair.
+proc tree_nets {net {through_delay_cells 0}} {
   set nets [list $net]
   for {set i 0} {$i < [llength $nets]} {incr i} {
     foreach iterm [[lindex $nets $i] getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set master [[$inst getMaster] getName]
+      if {!([string match sg13g2_buf_* $master] || ($through_delay_cells && [string match sg13g2_dlygate* $master]))} continue
       set output [[$inst findITerm X] getNet]
       if {$output ne "NULL"} { lappend nets $output }
     }
@@ -498,6 +502,21 @@ proc net_distance {net x y} {
   }
   return $best
 }
+# A pin joins the nearest net of the tree that has a load to spare under the
+# fanout limit of eight, or the nearest net if none has. Joined to the root,
+# the fourteen new RESET_B pins had put the reset's first net over the limit,
+# and repair_design's buffer on it cost the reset path to the clock gates
+# 1.2 ns at slow.
+proc net_loads {net} {
+  set loads 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  return $loads
+}
 set moved_to_tree 0
 foreach inst $new_insts {
   lassign [$inst getLocation] x y
@@ -505,12 +524,22 @@ foreach inst $new_insts {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
     if {[string match eco_a_* [$net getName]]} continue
+    set pin [[$iterm getMTerm] getName]
     set best $net
     set best_distance [net_distance $net $x $y]
-    foreach candidate [tree_nets $net] {
+    set best_spare ""
+    set best_spare_distance 1e18
+    foreach candidate [tree_nets $net [expr {$pin eq "RESET_B"}]] {
       set distance [net_distance $candidate $x $y]
       if {$distance < $best_distance} { set best $candidate; set best_distance $distance }
+      # the pin is counted already on the net that it is on
+      set room [expr {$candidate eq $net ? 8 : 7}]
+      if {$distance < $best_spare_distance && [net_loads $candidate] <= $room} {
+        set best_spare $candidate
+        set best_spare_distance $distance
+      }
     }
+    if {$best_spare ne ""} { set best $best_spare }
     if {$best ne $net} { connect $inst [[$iterm getMTerm] getName] $best; incr moved_to_tree }
   }
 }
@@ -851,7 +880,11 @@ foreach inst [$block getInsts] {
 }
 set touched_nets [dict create]
 global_route -start_incremental
+# As in the base ECO: with no wire estimate here (EST-0027) repair_design
+# sizes for wire load models, so its new buffers start at sg13g2_buf_2.
+set_dont_use sg13g2_buf_1
 repair_design -cap_margin 30 -slew_margin 20
+unset_dont_use sg13g2_buf_1
 repair_timing -hold -hold_margin 0.03 -verbose
 foreach object $held { $object setDoNotTouch 0 }
 set repaired {}

@@ -396,7 +396,11 @@ proc repair_eco_design {} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
+  # As in the base ECO: with no wire estimate here (EST-0027) repair_design
+  # sizes for wire load models, so its new buffers start at sg13g2_buf_2.
+  set_dont_use sg13g2_buf_1
   repair_design -cap_margin 30 -slew_margin 20
+  unset_dont_use sg13g2_buf_1
   foreach object $held { $object setDoNotTouch 0 }
   return [changed_since $masters]
 }
