@@ -3,7 +3,7 @@ Release 1.3: link_reset_abort for beats that wait after the drain
 
 The specification says that a capture cut by a reset of clk_acq is reported with link_reset_abort (Specification, Reset of one domain; Interface specification, Where requests meet). Up to release 1.2 the flag was raised only while the capture was in DRAIN, which ends when the trailer is written into the 16-beat segment FIFO. Up to 17 beats, in that FIFO and in the segment port's output register, could then still be owed on seg_axis, and rst_acq_n flushed them without the flag. The next segment took the next sequence number, so only the gap in the numbers showed the loss.
 
-State at the time of this record: ``make signoff`` of commit 8c4a7c3 is running in a fresh clone; it had not yet signed off any database. The base that it builds is the same as that of the run of eece013 (the same synthesized netlist, placed, clock and routed databases, by md5), which signed off (SIGNOFF PASS lanciano_ddc, 96.33 mW, setup +0.631 ns at slow, hold +0.039 ns at fast) and passed every own check. 
+State at the time of this record: ``make signoff`` of commit 8c4a7c3 is running in a fresh clone. It has signed off the base (SIGNOFF PASS lanciano_ddc: 29 passed), and its own checks of the base all passed with their bad inputs; ECO A and ECO A+B are being built. The base that it builds is the same as that of the run of eece013 (the same synthesized netlist, placed, clock and routed databases, by md5), which signed off (SIGNOFF PASS lanciano_ddc, 96.33 mW, setup +0.631 ns at slow, hold +0.039 ns at fast) and passed every own check. 
 
 The RTL change
 --------------
@@ -58,5 +58,5 @@ Not run or not worked out
 -------------------------
 
 - The antenna deck with diodes counted more strictly was not run.
-- The kit's extra DRC rules on the new base's GDS: ``make drc-extra-base`` was started on the GDS of the run of eece013 and had not ended at the time of this record.
+- The kit's extra DRC rules ran on the base alone: ``make drc-extra-base`` on the GDS of the run of eece013 (862 rules, no marker, 6,514 s). That GDS and the release run's differ in their bytes but not in content (``strmcmp``), and their DEF files are the same (md5). ECO A's and ECO A+B's GDS were not run with the extra rules.
 - ECO A and ECO A+B of 8c4a7c3 have not yet been signed off in a ``make signoff`` run.
