@@ -65,9 +65,9 @@ The static drop is analysed with the supply fed only where the chip's straps lan
 
 Each crossing of a strap with a TopMetal1 stripe of its own net is one feed point, which gives 300 points on VDD and 250 on VSS. ``flow/power_sources.tcl`` computes them from the grid into ``signoff/power_sources.toml``, and ``make check-power-sources`` fails when the committed points no longer match the grid.
 
-With the supply fed at those points, the static drop inside the block was 0.115% (1.39 mV) on the base in the make signoff run of commit 2cc5186 (release 1.2), at the workload's power of 96.1 mW. Release 1.1's base gave 0.139% (1.67 mV) at 112.4 mW. Of the 3% allowed on each rail, the block uses about a twenty-fifth and leaves the rest to the chip's grid above the strap landings, which the block's analysis does not include.
+With the supply fed at those points, the static drop inside the block was 0.124% (1.49 mV, on VSS; 0.099% on VDD) on the base in the make signoff run of commit 8c4a7c3 (release 1.3), at the workload's power of 96.3 mW. Of the 3% allowed on each rail, the block uses about a twenty-fourth and leaves the rest to the chip's grid above the strap landings, which the block's analysis does not include.
 
-Power at the workload, as sign-off computes it at the typical corner from the gate-level bench's activity (glitches left out), is 96.1 mW for the base, 96.2 mW for ECO A and 96.3 mW for ECO A+B (make signoff of commit 2cc5186). Of the base's, the clock network takes 19.9 mW, the flops 34.6 mW, other logic 14.4 mW and the SRAMs 27.2 mW; leakage is 0.02 mW. Release 1.1 took 112.4 mW, 15.8 mW of the difference in its clock trees. The chip's budget for the two copies is the specification's: at most 100.0 mW each.
+Power at the workload, as sign-off computes it at the typical corner from the gate-level bench's activity (glitches left out), is 96.3 mW for the base, 96.5 mW for ECO A and 96.5 mW for ECO A+B (make signoff of commit 8c4a7c3). Of the base's, the clock network takes 20.0 mW, the flops 34.9 mW, other logic 14.2 mW and the SRAMs 27.2 mW; leakage is 0.02 mW. The chip's budget for the two copies is the specification's: at most 100.0 mW each.
 
 Clocks
 ======
@@ -90,20 +90,20 @@ Clocks
 
 clk and clk_acq are asynchronous to each other. Every path between them passes a synchronizer or the Gray-coded pointers of a FIFO, so the chip needs no timing relation between the two. The insertion delay of each tree is measured by ``make own-checks`` on the extracted final database. Because the port budgets count from the mean clock arrival at the registers, the chip balances its clock to that mean.
 
-.. list-table:: Insertion delay at the registers, base (make signoff of commit 2cc5186, ``make own-checks``)
+.. list-table:: Insertion delay at the registers, base (make signoff of commit 8c4a7c3, ``make own-checks``)
    :header-rows: 1
 
    * - Clock
      - Slow, mean (range)
      - Fast, mean (range)
    * - clk
-     - 3.32 ns (2.95 to 3.52)
-     - 1.28 ns (1.14 to 1.36)
+     - 3.56 ns (3.26 to 3.80)
+     - 1.34 ns (1.25 to 1.43)
    * - clk_acq
-     - 1.28 ns (1.23 to 1.34)
-     - 0.46 ns (0.43 to 0.51)
+     - 1.19 ns (1.16 to 1.23)
+     - 0.44 ns (0.42 to 0.46)
 
-Release 1.1's base had 3.49 ns (3.01 to 3.64) and 1.33 ns (1.17 to 1.40) on clk, and 1.30 ns and 0.47 ns on clk_acq. Release 1.2 builds the clk tree from sg13g2_buf_4 leaves and sg13g2_buf_16 branches, which shortens the mean by 0.17 ns at slow; a chip that balanced its clock to release 1.1 must take the new figures.
+Release 1.2's base had 3.32 ns (2.95 to 3.52) and 1.28 ns (1.14 to 1.36) on clk, and 1.28 ns and 0.46 ns on clk_acq. Release 1.3 is a new layout, whose post-route ECO also puts delay cells at the gates of clk branches that arrive early. Its clk mean is 0.24 ns longer at slow, for causes that were not separated; a chip that balanced its clock to release 1.2 must take the new figures.
 
 Port timing
 ===========
@@ -130,7 +130,7 @@ Input and output budgets are given against the mean clock arrival at the registe
      - 0.00, 4.50 ns
      - 0.00, 4.50 ns
 
-Sign-off timed every port against these budgets in both modes at slow, typical and fast, and met them on the base, ECO A and ECO A+B in the make signoff run of commit 2cc5186 (worst setup +0.418 ns and worst hold +0.034 ns over all paths of the base).
+Sign-off timed every port against these budgets in both modes at slow, typical and fast, and met them on the base, ECO A and ECO A+B in the make signoff run of commit 8c4a7c3 (worst setup +0.631 ns and worst hold +0.039 ns over all paths of the base).
 
 rst_n and rst_acq_n are asynchronous. Each is released inside the block through the reset synchronizer of its domain, so the chip can release them at any time.
 
@@ -139,7 +139,7 @@ Reset and test
 
 rst_n and rst_acq_n may be asserted at any time, and each must be held low for the least time given in the Lanciano-DDC specification, Reset of one domain. Each is released inside the block through the reset synchronizer of its domain, so the chip may also release them at any time.
 
-The scan ports (scan_en, scan_mode, scan_in[7:0], scan_out[7:0]) must be held at 0 in functional mode. In shift mode scan_en and scan_mode are 1, both clocks run at 50 MHz, the reset synchronizers are bypassed and every clock gate is open. Chain 7 is clocked by clk_acq and the others by clk. The flow writes the chain order to ``build/flow/scan_chains.txt`` (954 or 955 flops on each clk chain and 441 on the clk_acq chain of the base in the make signoff run of commit 6247279; ECO A adds 14 flops and hands flops between neighbouring chains, which gives 956 or 957 on each clk chain), and ``make scan-flush`` shifts a pattern through every chain of the final netlist.
+The scan ports (scan_en, scan_mode, scan_in[7:0], scan_out[7:0]) must be held at 0 in functional mode. In shift mode scan_en and scan_mode are 1, both clocks run at 50 MHz, the reset synchronizers are bypassed and every clock gate is open. Chain 7 is clocked by clk_acq and the others by clk. The flow writes the chain order to ``build/flow/scan_chains.txt`` (959 or 960 flops on each clk chain and 448 on the clk_acq chain of the base in the make signoff run of commit 8c4a7c3; ECO A adds 14 flops and hands flops between neighbouring chains, which gives 961 or 962 on each clk chain), and ``make scan-flush`` shifts a pattern through every chain of the final netlist.
 
 What the block does not carry
 =============================

@@ -296,3 +296,73 @@ WNS and TNS are setup slack at the slow corner in ns; hold, overflow and DRC are
      - 0 router markers; DRC clean (main rules)
      - 979,901; 107 cells added, 0 moved (sign-off's count)
      - release 1.2
+   * - make signoff, link_reset_abort RTL, base
+     - 4a33fee
+     - stopped in the post-route ECO (ODB-0373 in antenna repair)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - link_reset_abort
+   * - make signoff, base
+     - 9f3c3d2
+     - whole sign-off, own checks; SIGNOFF FAIL on crossings; own checks FAIL on clk skew (1.013 ns) and five SRAM leads
+     - +0.684 after extraction
+     - 0
+     - +0.034 at fast
+     - 0
+     - 0 router markers
+     - 
+     - link_reset_abort
+   * - make signoff, base
+     - 531b9a1
+     - whole sign-off, own checks; SIGNOFF FAIL on electrical (two sg13g2_buf_1 over 300 fF); own checks pass
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - link_reset_abort
+   * - make signoff, base and ECO A
+     - eece013
+     - base SIGNOFF PASS at 96.3 mW, own checks pass, own-checks-fault FAIL (bad input not written); ECO A SIGNOFF FAIL on slack (-0.592 setup, -0.136 recovery in shift)
+     - +0.631 after extraction (base)
+     - 
+     - +0.039 at fast (base)
+     - 0
+     - 0 router markers; DRC clean (main rules); extra rules clean on the same layout
+     - 974,794 (base)
+     - link_reset_abort
+   * - make signoff from a clean checkout (release 1.3), base
+     - 8c4a7c3
+     - whole sign-off (main DRC rules), own checks, views; SIGNOFF PASS at 96.3 mW; DEF as at eece013
+     - +0.631 after extraction
+     - 0
+     - +0.039 at fast
+     - 0
+     - 0 router markers; DRC clean (main rules)
+     - 974,794
+     - release 1.3
+   * - same run, ECO A
+     - 8c4a7c3
+     - whole sign-off (main DRC rules), own checks, views; SIGNOFF PASS at 96.5 mW
+     - +0.622 after extraction
+     - 0
+     - +0.044 at fast
+     - 0
+     - 0 router markers; DRC clean (main rules)
+     - 976,341; 91 cells added, 0 moved (sign-off's count)
+     - release 1.3
+   * - same run, ECO A+B
+     - 8c4a7c3
+     - whole sign-off (main DRC rules), own checks, views; SIGNOFF PASS at 96.5 mW (equiv 6 of 6)
+     - +0.592 after extraction
+     - 0
+     - +0.047 at fast
+     - 0
+     - 0 router markers; DRC clean (main rules)
+     - 977,528; 111 cells added, 0 moved (sign-off's count)
+     - release 1.3
