@@ -20,7 +20,7 @@ Function checks
 
 ``tb/`` is the locked testbench. Its run reset_acq now ends with a reset of clk_acq while seg_axis_tready is held low with 2 to 4 payload beats and the trailer owed. On the RTL of release 1.2 it failed twice, at cycles 7,590 and 20,736, with "link_reset_abort is 0, expected 1". With the change all twelve bench runs pass.
 
-CI (``.ci/run``, 4 threads, empty HOME, fresh clone of commit eece013) passed in 16 minutes 38 seconds, beside a ``make signoff`` run's synthesis and placement. In that run the base's mutants were 27 of 30 and 20 of 20 caught (survivors 2, 18 and 21), and ECO A's and ECO A+B's added 90 in the control draw.
+CI (``.ci/run``, 4 threads, empty HOME, fresh clone) passed at commit eece013 in 16 minutes 38 seconds, beside a ``make signoff`` run's synthesis and placement, and at the release commit 8c4a7c3 in 19 minutes 28 seconds, beside the release run. In that run the base's mutants were 27 of 30 and 20 of 20 caught (survivors 2, 18 and 21), and ECO A's and ECO A+B's added 90 in the control draw.
 
 Layout
 ------
