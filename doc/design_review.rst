@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before design work, in three inde
    * - R-3
      - Stopping the DDC to load the NCO tables left a capture counting across the gap, and a late decision used a K that no longer held.
      - serious
-     - A DDC stop aborts a capture in FILL, READY or POST, reports it, and the fill counts again from the next start. The history keeps its cadence while stopped.
+     - A DDC stop aborts the capture as the Lanciano-DDC specification, Capture, states, and reports it. The history keeps its cadence while stopped.
      - ddc_stop
    * - R-4
      - A reset of clk during a mask load left a half-written table that the trigger could be enabled on without any error.
