@@ -116,7 +116,7 @@ A packet is a header word followed by its data words, with tlast on the last wor
      - 
      - none
 
-Header bits not listed are ignored. A register write is performed when its data word arrives with tlast. A packet is performed 7 or 8 clk cycles after the clk cycle in which its tlast transfers on pkt_axis. Table word i goes to address (start + i) mod 256 as it arrives. NCO words are 32 bits, with S in bits 31:16 and C in bits 15:0. Window and mask words use bits 15:0.
+Header bits not listed are ignored. A register write is performed when its data word arrives with tlast. A packet is performed 7 or 8 clk cycles after the clk cycle in which its tlast transfers on pkt_axis, an arm 8 or 9. Table word i goes to address (start + i) mod 256 as it arrives. NCO words are 32 bits, with S in bits 31:16 and C in bits 15:0. Window and mask words use bits 15:0.
 
 Every packet below is dropped and adds 1 to dropped_packets. A dropped packet is discarded up to and including its tlast.
 
@@ -258,7 +258,7 @@ Where requests meet
    * - Arm during DRAIN
      - The drain finishes, then FILL.
    * - Disarm during FILL, READY or POST
-     - IDLE at once; no segment.
+     - IDLE at once; no segment. A decision or DDC-stop abort in the cycle in which the disarm is performed is still counted and reported as it would be without the disarm.
    * - Disarm during DRAIN
      - The drain finishes, then IDLE; a pending arm and auto re-arm are dropped.
    * - DDC stop during FILL, READY or POST
